@@ -1,0 +1,152 @@
+Merula-AFS design review
+========================
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases
+through it and recomputing its budgets. Cases R1 to R8 and m1 to m5 come from that review. Cases S1 to
+S5 come from a second review of the fixed plan. The fixes are part of Merula-AFS specification and
+Merula-AFS interface. A case is covered by a testbench run (``+test=NAME``) or by a layout check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - A 4x4 grid ends on the frame's last line. Its last record (address 51) is written 20 cycles
+       after ``pix_eof``, but a readout started at ``pix_eof`` reads that address first, and its reads
+       of band 1 meet the record unit's read and write on the single SRAM port. A loader started at
+       ``pix_eof`` changes the coefficients under the last beats in the tiles.
+     - The frame ends at the frame-end event, once ``pix_eof`` is taken, the address FIFOs are empty
+       and the last record is written. The readout, the settings copy and the loader start only then.
+     - ``test=windows`` (grid on the last line, ``stat_ready`` high), ``test=commit`` (coefficient
+       change at that frame end)
+   * - R2
+     - serious
+     - Settings written across a frame boundary: one frame runs a new grid with old coefficients, the
+       loader copies band 1 halfway through ten register writes of about 44 cycles each, or x0 and the
+       width land on either side of ``pix_sof`` and the windows run past the line. After reset the
+       first frame has no blank in which to load the tiles.
+     - Pending and active banks with a commit register. The copy is taken at a frame end, or at once
+       before the first frame. The loader reads only the active bank and also runs after reset. A
+       frame that starts while it runs is not measured.
+     - ``test=commit`` (commit just before and just after a frame end, and right after reset)
+   * - R3
+     - serious
+     - ``stat_ready`` is low from the 500th record through the blank. Stopping the readout at the next
+       ``pix_sof`` either withdraws an offered beat or leaves the frame without ``stat_last``, so the
+       DMA joins two frames.
+     - Each packet is header, records and trailer. On overrun the offered beat stays until taken,
+       then the trailer follows with the truncated flag and ``stat_last``, and the tracker skips the
+       frame.
+     - ``test=backpressure`` with valid and ready assertions, ``test=overrun``
+   * - R4
+     - serious
+     - A short or malformed frame (``pix_eof`` after line 2,000 with a grid 2,160 lines high, or a line
+       ending at pixel 5,000 inside the grid) leaves records from the previous frame or from power-up,
+       which are random at gate level.
+     - A window map of the windows opened in this frame. An unopened window goes out as a zero record
+       and the trailer flags it. Stream checks flag malformed lines, and the tracker skips a flagged
+       frame.
+     - ``test=windows`` (short line, short frame) on the RTL and the netlist
+   * - R5
+     - serious
+     - A band is disabled at reset release. Its gate closes right after the edge that loads 1 into the
+       tile's reset register, which stays set, so the next loader write resets the tile again and
+       loses coefficient 0.
+     - The registers that form the gate enable (reset register and the captures of ``band_enable``
+       and ``cfg_write``) are clocked ahead of the gate.
+     - ``test=bands`` (release with bands disabled, then enable and check the records bit-exact)
+   * - R6
+     - serious
+     - A core reset arrives 0.5 ns after the core side raises its acknowledge. The resulting 0.9 ns
+       pulse crosses to the 4 ns ``reg_clk``, and one time in four ``reg_ack`` rises during the core
+       reset with ``reg_rdata`` zero.
+     - The bridge is reset only by ``reg_rst_n``, on both sides. During a core reset the core side
+       holds a request without an acknowledge.
+     - ``test=reset_cycles`` (``rst_n`` in each cycle of a register transfer)
+   * - R7
+     - serious
+     - A 119 by 40 um tile holds 2,700 um2 at synthesis, but scan (+5%) and the clock tree and repair
+       (8 to 24% on ASAP7) bring the routed tile to 64 to 74% of its core. ``TAPS`` tuned on the
+       synthesized count misses the placed size.
+     - The core is sized from the routed area (+16% at 58%, about 127 by 42.4 um) and refitted from the
+       first placed run. ``TAPS`` is set on the placed count.
+     - utilization check on the routed tile, cell-count table in the runs record
+   * - R8
+     - serious
+     - The sign-off size check reads ``cells`` as the planned size and allows 1.5 times it, so the
+       locked ceiling is not the planned size.
+     - None to the limit. ``cells`` is a deliberate ceiling at twice each level's estimate, because
+       synthesis settings alone move the count by half. The planned sizes stay 20,000 and 14,000.
+     - size check of every sign-off run, cell-count table in the runs record
+   * - m1
+     - minor
+     - The phase-detect sample that the tracker fuses depends on how fast the DMA drains the stream.
+     - The sample is latched at the frame-end event.
+     - ``test=backpressure`` (same frames under two ``stat_ready`` patterns), ``test=phase_detect``
+   * - m2
+     - minor
+     - A DMA that never drains stops the lens loop.
+     - ``CTRL.stat_idle`` runs the readout at full rate with the statistics port idle.
+     - ``test=backpressure`` (port idle)
+   * - m3
+     - minor
+     - A transfer offered at the edge where ``rst_n`` takes effect is accepted by the source and
+       cleared in the engine.
+     - The interface states that such a transfer is discarded by the engine.
+     - ``test=resets`` (each reset in mid-traffic)
+   * - m4
+     - minor
+     - The SRAM budget quoted 218 ps as derated. With the 10% derate of the typical-only view it is
+       240 ps, with 55 ps setup.
+     - Budget corrected and marked as an estimate.
+     - sign-off timing of the record units
+   * - m5
+     - minor
+     - Heights of 40, 10 and 2 um are not whole 0.27 um rows, so mirrored tiles fall off the track grid.
+     - Each height is a whole number of rows (157, 37 and 8).
+     - floorplan check in CI
+   * - S1
+     - serious
+     - A commit taken at a frame end changes the grid or the band enables while the frame just
+       measured is read out. With nx changed from 4 to 8, its header and records follow the new grid
+       and half of them come from windows that were never measured.
+     - A readout bank is loaded from the active bank at every frame end that is not dropped. The
+       readout and the tracker use only the readout bank.
+     - ``test=commit``
+   * - S2
+     - serious
+     - A reset asserted asynchronously drives logic with synchronous reset in the other domain.
+       ``rst_n`` falling just before a ``clk`` edge reaches some D inputs inside their setup window,
+       so one edge resets part of a counter, and ``reg_rst_n`` reaching the core side mid-handshake
+       can cut a one-cycle request short.
+     - Both edges of every reset pass two flops in the receiving domain. The bridge request and
+       acknowledge are levels, not pulses.
+     - ``test=reset_cycles``, ``test=resets``
+   * - S3
+     - serious
+     - ``stat_ready`` stays low past the next frame end. The readout of the next frame would start
+       while the truncated packet still waits for its trailer, and the two packets would interleave.
+     - That frame is dropped whole, with no packet and no tracker run, and the sticky ``dropped``
+       status is set. The earlier packet goes out intact.
+     - ``test=overrun`` (statistics stall across two frame ends)
+   * - S4
+     - serious
+     - ``lens_ready`` stays low across the next tracker run, which would replace an offered position
+       or move the tracker state away from the position that the lens will receive.
+     - The earlier position stays until taken. The later run is skipped with the tracker state
+       unchanged and the sticky ``lens_skip`` status set.
+     - ``test=overrun`` (lens stall across two frame ends)
+   * - S5
+     - minor
+     - A frame starts while the loader is busy, for example right after a commit that follows a
+       reset. The plan set only a status bit, and left open whether the frame copies settings, sends a
+       packet or runs the tracker.
+     - The frame is not measured. It still performs the settings copy at its end and sends a header
+       and a trailer with the not-measured flag and no records. The tracker never runs for it.
+     - ``test=commit`` (unmeasured frame while the loader is busy)

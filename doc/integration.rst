@@ -1,0 +1,180 @@
+Merula-AFS integration notes
+============================
+
+The engine is delivered as the hardened block ``afs_top`` in ASAP7. It contains sixteen placements of
+the hardened filter tile ``afs_tile``, four ``fakeram_256x64`` record SRAMs and the control logic. Chip
+integration sees only ``afs_top``. The tile views are delivered as well, because the top's netlist
+and parasitics refer to them. Ports and registers are given in Merula-AFS interface, and the function,
+floorplan and pin sides in Merula-AFS specification.
+
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - ``afs_top``
+     - ``afs_tile``
+   * - GDS
+     - merged layout, tiles and SRAMs included
+     - layout
+   * - LEF
+     - abstract with pins and blockages on M1 to M9
+     - abstract, M1 to M6
+   * - Liberty
+     - slow and fast corner, both modes
+     - slow and fast corner, both modes
+   * - netlist
+     - Verilog, tiles as instances
+     - Verilog
+   * - SPEF
+     - slow and fast corner
+     - slow and fast corner
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+
+The Makefile builds these views from a clean checkout. The SRAM views come from the ASAP7 platform. Its
+Liberty is typical-only, so the SRAM timing arcs in the delivered Liberty are estimates.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Relation
+   * - ``clk``
+     - 0.909 ns (1.1 GHz)
+     - 10 ns
+     - enters on the west edge
+   * - ``reg_clk``
+     - 4.0 ns (250 MHz)
+     - 10 ns
+     - asynchronous to ``clk``, enters on the north edge
+
+Both clocks must run while a reset is asserted, because the resets are synchronous inside the block.
+In mode ``func`` the chip holds ``scan_en`` and ``test_mode`` at 0, and in mode ``shift`` at 1.
+
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous and active low. The block synchronizes both edges of each
+of them. Each must be held low for the lengths given in Merula-AFS specification, section Minimum
+lengths, counted in cycles of both clocks.
+
+The two resets can be asserted and released in any order. A practical sequence at power-up is:
+
+#. Assert ``rst_n`` and ``reg_rst_n`` with both clocks running.
+#. Release both after the longer of the minimum lengths.
+#. Wait until ``STATUS.loader_busy`` reads 0 before the pixel source sends its first frame. A frame
+   that starts while the loader runs is not measured.
+
+The statistics DMA must be reset together with the core. A packet cut by a core reset has no trailer,
+and a beat taken at the edge where the reset takes effect is not counted by the engine. A register
+access in flight at a register-port reset can be performed once or twice, so software repeats it
+after that reset.
+
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``pix_*``
+     - ``clk``
+     - 365 ps
+     -
+   * - ``pd_valid``, ``pd_data``, ``pd_ready``
+     - ``clk``
+     - 410 ps
+     - 455 ps
+   * - ``stat_*``, ``lens_*``
+     - ``clk``
+     - 455 ps
+     - 455 ps
+   * - ``irq``
+     - ``clk``
+     -
+     - 455 ps
+   * - ``reg_*``
+     - ``reg_clk``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_*``, ``test_mode``, in ``shift``
+     - ``clk``, ``reg_clk``
+     - 25% of 10 ns
+     - 25% of 10 ns
+
+The delays are the external share of the period, so the block meets the rest. The pixel budget
+assumes the front end sits next to the west edge. Each input is modelled as driven by
+``BUFx4_ASAP7_75t_R`` and each output as loaded with 5 fF. ``rst_n`` and ``reg_rst_n`` are
+asynchronous and carry no input delay. ``scan_en`` and ``test_mode`` are static in ``func``.
+
+
+Scan
+----
+
+The block is full scan, with ``scan_en`` as the shift enable and ``test_mode`` bypassing the reset
+synchronizers. Both clocks shift at 10 ns. The SRAMs are disabled during shift, so the chip's memory
+test reaches them by its own path. Chain lengths are given in the scan report of each level's build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Chain
+     - Clock
+     - Contents
+   * - 4r + c (0 to 15)
+     - ``clk``
+     - chain c of the four tiles of array row r, west to east
+   * - 16, 17, 18
+     - ``clk``
+     - the top's own ``clk`` registers
+   * - 19
+     - ``reg_clk``
+     - the ``reg_clk`` side of the register bridge
+
+The reset synchronizer flops are on no chain.
+
+
+Power
+-----
+
+``afs_top`` has one supply and one ground. Its power grid is a mesh on M8 and M9, and the chip
+connects to it there. The static IR drop inside the block was analysed with the SoC's bumps every
+50 um on each rail and 3 mW for each SRAM, and the block holds 3% of the supply in all between its two
+levels. A chip grid with sparser bumps must leave that share to the block.
+
+
+Programming
+-----------
+
+Software sets up a frame in four steps:
+
+#. Write the pending settings: ``GRID_X``, ``GRID_Y``, ``GRID_N``, the band registers of each enabled
+   band, the tracker settings and ``CTRL``.
+#. Write 1 to ``COMMIT``.
+#. Wait for ``STATUS.commit_taken`` (polled, or with ``IRQ_ENABLE[1]`` as an interrupt), then clear it
+   by writing 1 to it. The new settings apply from the next frame that starts after the copy.
+#. Read ``STATUS`` after each frame, and ``FOCUS``, ``SMOOTH`` and ``LENS_STATE`` after
+   ``lens_update``. Clear the sticky bits that were read by writing them back.
+
+Before the first frame after a reset the copy is taken at once. Later it is taken at the next frame
+end, so settings written during a frame do not mix with those that measure it.
