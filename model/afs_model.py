@@ -1,5 +1,5 @@
 import re
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "afs_pkg.sv"
@@ -569,9 +569,7 @@ class Engine:
         grid = settings.grid
         windows = [(r, c) for r in range(grid.ny) for c in range(grid.nx)]
         records = {}
-        unopened = False
         if measured:
-            unopened = any(GRID_SIZE * r + c not in measurement.opened for r, c in windows)
             for band, table in measurement.records.items():
                 records[band] = {
                     (r, c): table[GRID_SIZE * r + c]
@@ -580,12 +578,16 @@ class Engine:
                 }
 
         stream = [header_beat(number, settings.band_enable, grid.nx, grid.ny)]
+        opened = []
         for band in sorted(records):
             stream.extend(record_beat(*records[band][window]) for window in windows)
+            opened.extend(GRID_SIZE * r + c in measurement.opened for r, c in windows)
         truncated = truncate_after is not None
         if truncated:
             del stream[1 + truncate_after:]
+            del opened[truncate_after:]
             self.status |= OVERRUN
+        unopened = not all(opened)
         clean = measured and not (truncated or unopened or stream_error)
         tracker_run = clean and settings.tracker_enable
         stream.append(trailer_beat(number, truncated, unopened, stream_error,
@@ -597,7 +599,7 @@ class Engine:
         focus = None
         lens = None
         if not settings.tracker_enable:
-            self.tracker = TrackerState()
+            self.tracker = replace(self.tracker, valid=False)
         elif tracker_run and lens_skip:
             self.status |= LENS_SKIP
         elif tracker_run:

@@ -277,6 +277,19 @@ def test_short_frame_leaves_windows_unopened():
     assert result.lens is None
 
 
+def test_unopened_counts_only_records_sent():
+    engine = model.Engine()
+    configure(engine)
+    result = engine.frame(flat_frame(lines=3), truncate_after=2)
+    assert result.stream[-1] == 0x5400000000010000
+    engine.write(model.CTRL, 0x100)
+    engine.write(model.COMMIT, 1)
+    engine.frame(flat_frame())
+    result = engine.frame(flat_frame(lines=3))
+    assert len(result.stream) == 2
+    assert result.stream[-1] & 0x20000 == 0
+
+
 def test_partial_last_row_is_opened():
     engine = model.Engine()
     configure(engine)
@@ -502,7 +515,8 @@ def test_tracker_disable_clears_state():
     result = engine.frame(flat_frame())
     assert result.stream[-1] == 0x5400000000000002
     assert result.lens is None
-    assert engine.tracker == model.TrackerState()
+    assert not engine.tracker.valid
+    assert engine.tracker.smooth == 128
     assert engine.read(model.FOCUS_LO) == 128
 
 
