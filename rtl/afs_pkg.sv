@@ -1,7 +1,7 @@
 package afs_pkg;
 
   // filter size
-  localparam int TAPS = 15;
+  localparam int TAPS = 19;
   localparam int HALF = (TAPS - 1) / 2;
   localparam int COEFS = (TAPS + 1) / 2;
   localparam int LOOKAHEAD = (3 + HALF) / 4;
