@@ -1,0 +1,30 @@
+module slvt_share_40 (clk, a, b, c, y, z);
+  input clk;
+  input a;
+  input b;
+  input c;
+  output y;
+  output z;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire n4;
+  wire n5;
+  wire q1;
+  wire q2;
+
+  NAND2xp5_ASAP7_75t_SL u_nand (.A(a), .B(b), .Y(n1));
+  NOR2xp33_ASAP7_75t_SL u_nor (.A(b), .B(c), .Y(n2));
+  INVx1_ASAP7_75t_R u_inv (.A(n1), .Y(n3));
+  AND2x2_ASAP7_75t_L u_and (.A(n3), .B(n2), .Y(n4));
+  XOR2xp5_ASAP7_75t_R u_xor (.A(n4), .B(a), .Y(n5));
+  BUFx2_ASAP7_75t_SL u_buf (.A(n5), .Y(y));
+  DFFHQNx1_ASAP7_75t_R \q_reg[0]  (.CLK(clk), .D(n5), .QN(q1));
+  DFFHQNx1_ASAP7_75t_L \q_reg[1]  (.CLK(clk), .D(q1), .QN(q2));
+  INVx2_ASAP7_75t_SL u_out (.A(q2), .Y(z));
+  TIELOx1_ASAP7_75t_R u_tie (.L());
+  TAPCELL_ASAP7_75t_R u_tap_0 ();
+  TAPCELL_ASAP7_75t_R u_tap_1 ();
+  FILLERxp5_ASAP7_75t_R u_fill_0 ();
+  DECAPx2_ASAP7_75t_R u_decap_0 ();
+endmodule
