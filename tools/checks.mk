@@ -1,0 +1,100 @@
+BUILD ?= build
+CHECKS_BUILD ?= $(BUILD)/checks
+CHECKS_THREADS ?= 2
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+POPPY ?= poppy
+VERILATOR ?= verilator
+YOSYS ?= yosys
+
+CHECKS_RTL ?= rtl/afs_pkg.sv $(filter-out rtl/afs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+STDCELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+RTL_CELL_MODELS ?= $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+SRAM_MODEL ?= $(PLATFORM_DIR)/verilog/fakeram_256x64.v
+
+# kit models in all three flavours, for netlists
+# The kit ships models of the RVT cells only. The LVT and SLVT copies differ in their names alone,
+# and leave out the primitives, which the RVT files already define.
+NETLIST_CELL_MODELS = $(CHECKS_BUILD)/cells/asap7_cells.v
+
+$(NETLIST_CELL_MODELS):
+	mkdir -p $(@D)
+	cat $(STDCELL_MODELS)/asap7sc7p5t_*.v $(STDCELL_MODELS)/empty.v > $@.tmp
+	for flavour in L SL; do \
+	  cat $(STDCELL_MODELS)/asap7sc7p5t_*.v $(STDCELL_MODELS)/empty.v \
+	    | awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' \
+	    | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" >> $@.tmp; \
+	done
+	mv $@.tmp $@
+
+.PHONY: check-latency check-reset-x check-slvt check-scan
+
+# latency probe
+LATENCY_LIMIT ?= 24
+LATENCY_LOG = $(CHECKS_BUILD)/latency/simulation.log
+
+check-latency:
+	mkdir -p $(CHECKS_BUILD)/latency
+	$(POPPY) sim --threads $(CHECKS_THREADS) -nospecify --top afs_latency_tb \
+	  $(CHECKS_RTL) $(RTL_CELL_MODELS) $(SRAM_MODEL) tests/latency/afs_latency_tb.sv \
+	  +limit=$(LATENCY_LIMIT) > $(LATENCY_LOG) 2>&1; \
+	status=$$?; \
+	grep -v '^warning' $(LATENCY_LOG) | tail -n 20; \
+	test $$status -eq 0 && grep -q '^LATENCY PASS' $(LATENCY_LOG)
+
+# four-state reset simulation
+# For a netlist, list it with its blocks, the cell models and the SRAM model, for example
+# RESET_X_FILES="top.v tile.v $(NETLIST_CELL_MODELS) $(SRAM_MODEL)".
+RESET_X_FILES ?= $(CHECKS_RTL) $(RTL_CELL_MODELS) $(SRAM_MODEL)
+RESET_X_LOG = $(CHECKS_BUILD)/reset_x/simulation.log
+
+check-reset-x: $(filter $(NETLIST_CELL_MODELS),$(RESET_X_FILES))
+	mkdir -p $(CHECKS_BUILD)/reset_x
+	for file in $(RESET_X_FILES); do \
+	  test -f $$file || { echo "RESET_X FAIL: $$file does not exist"; exit 1; }; \
+	done
+	$(POPPY) sim --threads $(CHECKS_THREADS) -nospecify --top afs_reset_x_tb \
+	  $(RESET_X_FILES) tests/reset_x/afs_reset_x_tb.sv > $(RESET_X_LOG) 2>&1; \
+	status=$$?; \
+	grep -v '^warning' $(RESET_X_LOG) | tail -n 30; \
+	test $$status -eq 0 && grep -q '^RESET_X PASS' $(RESET_X_LOG)
+
+# SLVT share of the placed or routed levels
+SLVT_LIMIT ?= 32
+SLVT_FILES ?=
+
+check-slvt:
+	@test -n "$(SLVT_FILES)" || { echo "SLVT FAIL: SLVT_FILES names no netlist or DEF"; exit 1; }
+	$(PYTHON) scripts/slvt_share.py --limit $(SLVT_LIMIT) $(SLVT_FILES)
+
+# scan shift simulation
+# SCAN_NETLISTS holds the stitched top and block netlists. SCAN_CHAIN_LISTS pairs each level with
+# the chain list that its stitching wrote, for example "afs_tile=tile.chains afs_top=top.chains".
+SCAN_TOP ?= afs_top
+SCAN_NETLISTS ?=
+SCAN_CHAIN_LISTS ?=
+SCAN_MACRO_MODELS ?= $(SRAM_MODEL)
+SCAN_LIBERTY ?= $(foreach group,AO_%_TT_nldm_211120.lib.gz OA_%_TT_nldm_211120.lib.gz \
+  SIMPLE_%_TT_nldm_211120.lib.gz INVBUF_%_TT_nldm_220122.lib.gz SEQ_%_TT_nldm_220123.lib, \
+  $(foreach flavour,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(flavour),$(group))))
+SCAN_BUILD = $(CHECKS_BUILD)/scan
+SCAN_LOG = $(SCAN_BUILD)/simulation.log
+
+$(SCAN_BUILD)/liberty_cells.v:
+	mkdir -p $(@D)
+	$(YOSYS) -q -p "$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) write_verilog -noattr $@.tmp"
+	mv $@.tmp $@
+
+check-scan: $(SCAN_BUILD)/liberty_cells.v
+	@test -n "$(SCAN_NETLISTS)" || { echo "SCAN FAIL: SCAN_NETLISTS names no stitched netlist"; exit 1; }
+	@test -n "$(SCAN_CHAIN_LISTS)" || { echo "SCAN FAIL: SCAN_CHAIN_LISTS names no chain list"; exit 1; }
+	$(PYTHON) scripts/scan_chains.py --top $(SCAN_TOP) --out $(SCAN_BUILD) \
+	  $(addprefix --netlist ,$(SCAN_NETLISTS)) $(addprefix --chains ,$(SCAN_CHAIN_LISTS))
+	$(VERILATOR) --binary --timing -j $(CHECKS_THREADS) --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module afs_scan_tb -I$(SCAN_BUILD) --Mdir $(SCAN_BUILD)/obj \
+	  $(SCAN_BUILD)/liberty_cells.v $(SCAN_BUILD)/scan_cells.v $(SCAN_MACRO_MODELS) $(SCAN_NETLISTS) \
+	  tests/scan/afs_scan_tb.sv > $(SCAN_BUILD)/build.log 2>&1 || { tail -n 30 $(SCAN_BUILD)/build.log; exit 1; }
+	$(SCAN_BUILD)/obj/Vafs_scan_tb +verilator+rand+reset+2 +verilator+seed+1 > $(SCAN_LOG) 2>&1; \
+	status=$$?; \
+	tail -n 30 $(SCAN_LOG); \
+	test $$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_LOG)
