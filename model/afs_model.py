@@ -415,9 +415,11 @@ def check_stream(cycles, end_delay=0):
             if in_line:
                 errors.append("valid low inside a line")
         else:
-            if sof and in_progress:
-                errors.append("sof while a frame is in progress")
-            elif sof:
+            if sof:
+                # a frame still without its eof is closed here, and both frames are flagged
+                if frame is not None and frame_end is None:
+                    result.frame_errors[frame].append((cycle, "sof while a frame is in progress"))
+                    errors.append("sof while a frame is in progress")
                 result.frame_errors.append([])
                 frame = len(result.frame_errors) - 1
                 frame_end = None

@@ -643,9 +643,8 @@ def test_stream_errors_attributed():
         "valid low inside a line",
         "sol inside a line",
         "eof without eol",
-        "sof while a frame is in progress",
     ]
-    assert len(result.frame_errors) == 1
+    assert [error for _, error in result.frame_errors[1]] == []
     assert [error for _, error in result.outside_errors] == ["valid beat outside a line without sol"]
 
 
@@ -658,3 +657,11 @@ def test_workload_vectors_reproduce(tmp_path):
     assert names == ["config.hex", "geometry.hex", "lens.hex", "pd.hex", "pixels.hex", "stat.hex"]
     match, mismatch, errors = filecmp.cmpfiles(committed, tmp_path, names, shallow=False)
     assert (mismatch, errors) == ([], [])
+
+
+def test_sof_without_eof_closes_the_frame():
+    cycles = line(3, first=True) + [IDLE] * 8 + line(3, first=True, last=True) + [IDLE] * 8
+    result = model.check_stream(cycles)
+    assert len(result.frame_errors) == 2
+    assert [error for _, error in result.frame_errors[0]] == ["sof while a frame is in progress"]
+    assert [error for _, error in result.frame_errors[1]] == ["sof while a frame is in progress"]
