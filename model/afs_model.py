@@ -1,5 +1,5 @@
 import re
-from dataclasses import dataclass, field, replace
+from dataclasses import dataclass, field
 from pathlib import Path
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "afs_pkg.sv"
@@ -601,7 +601,7 @@ class Engine:
         focus = None
         lens = None
         if not settings.tracker_enable:
-            self.tracker = replace(self.tracker, valid=False)
+            self.tracker = TrackerState()
         elif tracker_run and lens_skip:
             self.status |= LENS_SKIP
         elif tracker_run:

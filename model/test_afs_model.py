@@ -515,8 +515,7 @@ def test_tracker_disable_clears_state():
     result = engine.frame(flat_frame())
     assert result.stream[-1] == 0x5400000000000002
     assert result.lens is None
-    assert not engine.tracker.valid
-    assert engine.tracker.smooth == 128
+    assert engine.tracker == model.TrackerState()
     assert engine.read(model.FOCUS_LO) == 128
 
 
