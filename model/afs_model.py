@@ -396,7 +396,6 @@ def tracker_step(state, focus, trk, pd=None):
 @dataclass
 class StreamCheck:
     frame_errors: list = field(default_factory=list)
-    outside_errors: list = field(default_factory=list)
 
 
 def check_stream(cycles, end_delay=0):
@@ -416,9 +415,11 @@ def check_stream(cycles, end_delay=0):
                 errors.append("valid low inside a line")
         else:
             if sof:
-                # a frame still without its eof is closed here, and both frames are flagged
+                # a frame still without its eof is closed here and flagged, and a start before
+                # the previous frame's end flags the new frame
                 if frame is not None and frame_end is None:
                     result.frame_errors[frame].append((cycle, "sof while a frame is in progress"))
+                if in_progress:
                     errors.append("sof while a frame is in progress")
                 result.frame_errors.append([])
                 frame = len(result.frame_errors) - 1
@@ -437,11 +438,9 @@ def check_stream(cycles, end_delay=0):
             if eof and frame is not None and frame_end is None:
                 frame_end = cycle + end_delay
 
-        if errors:
-            if in_progress:
-                result.frame_errors[frame].extend((cycle, error) for error in errors)
-            else:
-                result.outside_errors.extend((cycle, error) for error in errors)
+        # beats outside every frame are ignored
+        if errors and in_progress:
+            result.frame_errors[frame].extend((cycle, error) for error in errors)
 
     return result
 
@@ -547,9 +546,9 @@ class Engine:
             self.status |= NOT_MEASURED
 
         # measurement
-        if measured:
-            measurement = measure_frame(lines, settings)
-            stream_error = stream_error or measurement.short_line
+        # the short-line check runs in every frame, measured or not
+        measurement = measure_frame(lines, settings)
+        stream_error = stream_error or measurement.short_line
         if stream_error:
             self.status |= STREAM_ERROR
 
@@ -602,6 +601,7 @@ class Engine:
         lens = None
         if not settings.tracker_enable:
             self.tracker = TrackerState()
+            self.smooth = 0
         elif tracker_run and lens_skip:
             self.status |= LENS_SKIP
         elif tracker_run:

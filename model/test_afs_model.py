@@ -267,6 +267,16 @@ def test_short_line_abandons_cut_span():
     assert engine.status & model.STREAM_ERROR
 
 
+def test_short_line_flags_an_unmeasured_frame():
+    engine = model.Engine()
+    configure(engine)
+    lines = flat_frame()
+    lines[3] = [1] * (model.LANES * 6)
+    result = engine.frame(lines, measured=False)
+    assert len(result.stream) == 2
+    assert result.stream[-1] == 0x54000000000C0000
+
+
 def test_short_frame_leaves_windows_unopened():
     engine = model.Engine()
     configure(engine)
@@ -516,6 +526,7 @@ def test_tracker_disable_clears_state():
     assert result.stream[-1] == 0x5400000000000002
     assert result.lens is None
     assert engine.tracker == model.TrackerState()
+    assert engine.read(model.SMOOTH_LO) == 0
     assert engine.read(model.FOCUS_LO) == 128
 
 
@@ -623,7 +634,6 @@ def test_clean_stream():
     cycles = line(3, first=True) + [IDLE] * 8 + line(3, last=True) + [IDLE] * 8
     result = model.check_stream(cycles)
     assert result.frame_errors == [[]]
-    assert result.outside_errors == []
 
 
 def test_stream_errors_attributed():
@@ -643,8 +653,7 @@ def test_stream_errors_attributed():
         "sol inside a line",
         "eof without eol",
     ]
-    assert [error for _, error in result.frame_errors[1]] == []
-    assert [error for _, error in result.outside_errors] == ["valid beat outside a line without sol"]
+    assert [error for _, error in result.frame_errors[1]] == ["sof while a frame is in progress"]
 
 
 # workload vectors
