@@ -18,8 +18,9 @@ Merula-AFS interface. A case is covered by a testbench run (``+test=NAME``) or b
    * - R1
      - serious
      - A 4x4 grid ends on the frame's last line. Its last record (address 51) is written 20 cycles
-       after ``pix_eof``, but a readout started at ``pix_eof`` reads that address first, and its reads
-       of band 1 meet the record unit's read and write on the single SRAM port. A loader started at
+       after ``pix_eof`` at the planned 15 taps, but a readout started at ``pix_eof`` reads that
+       address first, and its reads of band 1 meet the record unit's read and write on the single
+       SRAM port. A loader started at
        ``pix_eof`` changes the coefficients under the last beats in the tiles.
      - The frame ends at the frame-end event, once ``pix_eof`` is taken, the address FIFOs are empty
        and the last record is written. The readout, the settings copy and the loader start only then.
@@ -74,15 +75,17 @@ Merula-AFS interface. A case is covered by a testbench run (``+test=NAME``) or b
      - A 119 by 40 um tile holds 2,700 um2 at synthesis, but scan (+5%) and the clock tree and repair
        (8 to 24% on ASAP7) bring the routed tile to 64 to 74% of its core. ``TAPS`` tuned on the
        synthesized count misses the placed size.
-     - The core is sized from the routed area (+16% at 58%, about 127 by 42.4 um) and refitted from the
-       first placed run. ``TAPS`` is set on the placed count.
+     - The core is sized from the routed area at 58% and refitted from the first placed run at 19
+       taps (Merula-AFS specification, section Floorplan). ``TAPS`` is set from the first
+       synthesized and placed counts.
      - utilization check on the routed tile, cell-count table in the runs record
    * - R8
      - serious
      - The sign-off size check reads ``cells`` as the planned size and allows 1.5 times it, so the
        locked ceiling is not the planned size.
      - None to the limit. ``cells`` is a deliberate ceiling at twice each level's estimate, because
-       synthesis settings alone move the count by half. The planned sizes stay 20,000 and 14,000.
+       synthesis settings alone move the count by half. The planned sizes stay 20,000 and 14,000, and
+       nothing is added to a level that comes out smaller.
      - size check of every sign-off run, cell-count table in the runs record
    * - m1
      - minor

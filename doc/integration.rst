@@ -178,3 +178,7 @@ Software sets up a frame in four steps:
 
 Before the first frame after a reset the copy is taken at once. Later it is taken at the next frame
 end, so settings written during a frame do not mix with those that measure it.
+
+A frame is measured only if its ``pix_sof`` comes after the previous frame's end event and, when that
+event took a copy, after the loader's run. Both are given in Merula-AFS specification, sections Frames
+and Configuration loader, and the vertical blank leaves far more time than they need.

@@ -197,8 +197,10 @@ Inside the bridge the ``reg_clk`` side turns the request into a level, the core 
 two flops, performs the access and raises an acknowledge level, and the ``reg_clk`` side sees that
 through two flops, loads ``reg_rdata`` and raises ``reg_ack``. Both levels return to 0 before the next
 access. A read returns the value that the register held before the ``clk`` edge at which the core
-side performed it. Unmapped addresses read 0 and ignore writes, and both are acknowledged. Writes to
-read-only registers are ignored.
+side performed it. Addresses that are not in the register map, every address from 0x400 upward
+included, read 0 and ignore writes, and both are acknowledged. Writes to read-only registers are
+ignored. ``reg_ack`` rises at about the fourth ``reg_clk`` edge after ``reg_req``, and back-to-back
+accesses take about 24 ns each.
 
 
 Register map
@@ -455,8 +457,9 @@ Writing 0 has no effect, so a request cannot be withdrawn.
      - 0
      - a packet or its tracker run is unfinished
 
-Bits 7:0 are sticky and cleared by writing 1. ``loader_busy`` reads 1 for a few cycles after a core
-reset, while the loader makes its run.
+Bits 7:0 are sticky and cleared by writing 1. ``loader_busy`` also reads 1 while the loader makes its
+run after a core reset. Bits 17 to 19 read 0 between frames once the loader, the readout and the
+tracker are idle.
 
 .. list-table:: IRQ_ENABLE (0x010)
    :header-rows: 1
@@ -564,8 +567,7 @@ Band filter
 ~~~~~~~~~~~
 
 Band b (0 to 3) has its block at 0x100 + 0x40b. Coefficient i is decoded for i = 0 to (TAPS+1)/2 - 1,
-which is 0 to 7 at 15 taps. The coefficient addresses up to i = 9 that are not used read 0 and ignore
-writes, and offsets 0x34 to 0x3C are unmapped.
+which is 0 to 9 at 19 taps. Offsets 0x34 to 0x3C are unmapped.
 
 .. list-table:: Band registers
    :header-rows: 1
@@ -722,10 +724,11 @@ Where requests meet
 -------------------
 
 Record unit and readout on an SRAM port
-  The two never meet, and the SRAM port needs no arbiter. The readout reads a band SRAM only between a
-  frame-end event and the next edge that takes ``pix_sof``. The record unit accesses it only from the
-  first span end of a measured frame to that frame's end event. The first record read of a frame comes
-  at least 20 cycles after its ``pix_sof``, because a span is at least 4 beats long.
+  The two never meet, and the SRAM port needs no arbiter. The record unit accesses a band SRAM only
+  from the first span end of a measured frame to that frame's end event. The readout reads it only
+  after a frame-end event, and a ``pix_sof`` during the readout stops its reads well before the
+  record unit's first read of the new frame, as given in Merula-AFS specification, section Overrun
+  and dropped frames.
 
 Register write and commit at a frame end
   A copy takes the pending values from before its edge. A banked write performed at the copy edge lands
@@ -735,9 +738,11 @@ Register write and commit at a frame end
   active values from before the edge.
 
 Commit and the first frame
-  Before the first ``pix_sof`` after a reset, a copy is taken at the edge after the request is set.
-  If ``pix_sof`` is taken at that same edge, the copy is held off until that frame ends, so the frame
-  keeps the settings and coefficients that it started with.
+  Before the first ``pix_sof`` after a reset, a copy is taken at the edge after the one that sets the
+  request. If ``pix_sof`` is taken at the edge that sets the request, the copy waits for that frame's
+  end, so the frame keeps the settings and coefficients that it started with. A ``pix_sof`` taken at
+  the copy edge itself starts a frame that is not measured, because the loader is busy from that
+  edge.
 
 Status event and clear
   When a ``STATUS`` bit is written with 1 at the edge where its event sets it again, the bit stays set.
@@ -761,11 +766,11 @@ Back-pressure and the next frame
   number is missing from the stream.
 
 Lens stall and the next tracker run
-  If ``lens_valid`` is still high when the next run would start, the run is skipped, the earlier
-  position stays offered until it is taken, and ``STATUS.lens_skip`` is set. The tracker state is
-  unchanged, so the next run starts from the same state.
+  If ``lens_valid`` is still high in the cycle after the next trailer passes, that run is skipped. The
+  earlier position stays offered until it is taken, and ``STATUS.lens_skip`` is set. The tracker
+  state is unchanged, so the next run starts from the same state.
 
-A frame that starts while the loader is busy or before the previous frame ended
+A frame that starts while the loader is busy or before the previous frame's end event
   The frame is not measured. It sets ``STATUS.not_measured`` and counts in ``FRAME_COUNT``. At its end
   it still performs the settings copy, and it sends a header and a trailer with the not-measured flag
   and no records. The tracker does not run for it.
@@ -825,9 +830,14 @@ the pixel port at that edge is ignored. A packet cut by a core reset has no trai
      - not specified while ``reg_ack`` is low
 
 After a core reset the first frame is not measured if its ``pix_sof`` comes while the loader is still
-busy. A register access performed after a core reset sees the reset values.
+busy. A register access performed after a core reset sees the reset values. This includes an access
+that the reset caught in the cycle in which the core side performed it, because that access is
+cancelled and performed again after the reset (Merula-AFS specification, section What each reset
+does).
 
-A request that the core side performed before ``reg_rst_n`` took effect stays performed. If the master
+``reg_ack`` can still rise at the ``reg_clk`` edges before a register-port reset takes effect, and the
+access it acknowledges is complete. A request that the core side performed before ``reg_rst_n`` took
+effect stays performed. If the master
 still holds ``reg_req`` at the first normal ``reg_clk`` edge after the release, the engine takes it as
 a new request and performs it again, so an access in flight at a register-port reset is performed once
 or twice. A request raised in the first cycle after the release is performed exactly once.
@@ -929,11 +939,21 @@ Ports of afs_tile
      - 4
      - scan chain outputs (tied 0 in the RTL)
 
-Each input is registered inside the tile, ``band_enable``, ``cfg_write`` and ``rst`` on the clock
-ahead of the gate. The exception is the lane sum input, which passes one adder on its way to the
-output register::
+Each input is registered inside the tile. ``rst``, ``band_enable`` and the ``cfg_*`` inputs are
+captured on the clock ahead of the gate, and the beat, the span flags and ``lane_index`` on the gated
+clock. The exception is the lane sum input, which passes one adder on its way to the output
+register::
 
     sum_out       <= held + (lane_index == 0 ? 0 : sum_in)
     sum_out_valid <= (lane_index == 0) ? own span done : sum_in_valid
 
-Lane k registers its ``sum_out`` at edge 15 + k at 15 taps.
+``sum_out_energy`` and ``sum_out_count`` are 0 whenever ``sum_out_valid`` is low. Lane k registers its
+``sum_out`` at edge 16 + k of the pipeline given in Merula-AFS specification, section Pipeline and
+latency.
+
+The input captures have no reset, and the stage behind each of them is reset by the captured ``rst``.
+A value at a port is therefore dropped exactly when ``rst`` is high in the same cycle, and a
+configuration write in the first cycle after ``rst`` falls is kept. ``beat_in_span`` counts only with
+``beat_valid``, and ``beat_span_first`` and ``beat_span_last`` count only inside a span. Writes to
+``cfg_address`` 13 to 15 are ignored. A setting written while beats are in flight acts on them at
+once, so the top writes a band only while its pipeline is idle.

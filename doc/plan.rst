@@ -28,7 +28,7 @@ Units
    * - Unit
      - Level
      - Function
-     - Estimated cells
+     - Planned cells
    * - ``afs_tile``
      - tile
      - FIR, square, span accumulator, lane-sum stage, band settings, clock gate
@@ -70,9 +70,11 @@ Units
      - reset synchronizers, scan bypass
      - 100
 
-The top's own logic is estimated at 14,000 cells and the whole design at 16 x 20,000 + 14,000 =
-334,000 placed cells. SRAMs, clock gates and synchronizers are placed behind the wrappers
-``afs_sram``, ``afs_clock_gate`` and ``afs_sync``.
+The top's own logic was estimated at 14,000 cells and the whole design at 16 x 20,000 + 14,000 =
+334,000 placed cells. The per-tile estimate was high. With the tile as placed at 19 taps (section Tap
+count) and the top's own logic at about 21,600 cells at trial synthesis, the design comes to about
+196,000 placed cells, and no logic is added to reach the estimate. SRAMs, clock gates and
+synchronizers are placed behind the wrappers ``afs_sram``, ``afs_clock_gate`` and ``afs_sync``.
 
 
 Data flow
@@ -96,15 +98,17 @@ Each band has a record unit and a 256x64 single-port SRAM at the east edge. The 
 window's record, adds the band span sum with saturation and writes the record back. On the first line
 of a window row the read value is replaced by zero, so the records need no clearing pass. An
 address FIFO per band carries the record address and the first-line flag from the span controller to
-the record unit. An entry lives from the span's last beat at the span controller to the read request
-of the record unit, at most 17 cycles, and span ends of a band are at least 4 cycles apart, so at most
-5 entries are held. The FIFO has 6 entries.
+the record unit. An entry is written two cycles after the span's last beat enters the input register
+and read 16 cycles later, when the record unit presents the read address. Span ends of a band are at
+least 4 cycles apart, so at most 5 entries are held, and the FIFO has 8. Spans of a disabled band are
+not queued.
 
 
 Filter arithmetic
 -----------------
 
-``TAPS`` is odd, half = (TAPS-1)/2, and the band has half+1 signed 12-bit coefficients c[0] to c[half].
+``TAPS`` is 19, half = (TAPS-1)/2 = 9, and the band has half+1 = 10 signed 12-bit coefficients c[0] to
+c[half].
 c[0] weights the outermost pair of pixels and c[half] the centre pixel. With x[n] the 14-bit unsigned
 pixel n of the line, s the band's shift (0 to 15), and coring and threshold the band's levels, a tile
 computes for each of its pixels::
@@ -120,8 +124,8 @@ computes for each of its pixels::
 The shift ``>>>`` is arithmetic, so r is y/2^s rounded half up. Pixels outside the line
 (n < 0 or n at or beyond the line length) are zero. The idle beats between lines supply them, because
 the filter reaches at most 3 beats ahead and 3 beats back and a line is followed by at least 8 idle
-beats. The magnitude of y is at most 2,048 x 16,383 x TAPS, which is below 2^30 for TAPS up to 19, so
-the tree cannot overflow. The square e is at most 2^30 (31 bits unsigned), because the coring level
+beats. The magnitude of y is at most 2,048 x 16,383 x 19, which is below 2^30, so the tree cannot
+overflow. The square e is at most 2^30 (31 bits unsigned), because the coring level
 has 15 bits and v = -32768 is not cored.
 
 The tile in lane k computes n = 4b + k for each beat b. Its span sums are the sums of e and of
@@ -202,7 +206,8 @@ and the beat counter x starts at 0 on each ``pix_sol``. The record address is 16
      - record address 16r + c
 
 A span is one window column on one line. It completes at its last beat, and only a completed span
-writes its record. A span cut by a line end is abandoned and sets the stream error.
+writes its record. The beat counter stops at 4,095, so a span that ends on a later beat never
+completes. A span cut by a line end is abandoned and sets the stream error.
 
 The window map holds one bit per record address. It is cleared when a measured frame starts, and bit
 16r + c is set when the span of window (r, c) on the window row's first line completes. The map is
@@ -213,8 +218,7 @@ Pipeline and latency
 --------------------
 
 The latency bound is 24 cycles from the beat holding a span's last pixel at the input port to the
-clock edge that writes its record. Edge 0 captures that beat in the input register. The table is for
-15 taps.
+clock edge that writes its record. Edge 0 captures that beat in the input register.
 
 .. list-table::
    :header-rows: 1
@@ -228,45 +232,54 @@ clock edge that writes its record. Edge 0 captures that beat in the input regist
      - broadcast register (top, west strip, one copy per pin channel)
    * - 2
      - tile input register
-   * - 4
-     - beat b+2 reaches the tile input register, so the span's last pixel has all its taps
    * - 5
+     - beat b+3 reaches the tile input register, so the span's last pixel has all its taps
+   * - 6
      - pre-add
-   * - 6, 7
-     - products, compressed to carry-save
-   * - 8, 9
-     - adder tree and final carry-propagate add
+   * - 7
+     - two half products (low 6 coefficient bits unsigned, high 6 bits signed)
+   * - 8
+     - products combined
+   * - 9
+     - adder tree, sums of four products
    * - 10
-     - shift with rounding, saturation
+     - adder tree, final sum
    * - 11
+     - shift with rounding, saturation
+   * - 12
      - coring and threshold compare
-   * - 12, 13
-     - square
+   * - 13
+     - square, three byte products
    * - 14
-     - span accumulator (held span sum)
+     - square, final add
    * - 15
+     - span accumulator (held span sum)
+   * - 16
      - lane 0 ``sum_out``
-   * - 16, 17, 18
+   * - 17, 18, 19
      - lanes 1, 2 and 3 ``sum_out``
-   * - 17
-     - record unit presents the read address
    * - 18
-     - SRAM read, band span sum arrives
+     - record unit presents the read address
    * - 19
-     - saturating add into the write-data register
+     - SRAM read, band span sum arrives
    * - 20
+     - saturating add into the write-data register
+   * - 21
      - SRAM write, record written
 
-The filter looks ahead floor((3 + half)/4) beats and back ceil(half/4) beats. The lookahead is 2 beats
-for 11 to 17 taps and 3 beats for 19 taps, so the latency is 20 cycles for 11 to 17 taps and 21 for 19.
-The 3 spare cycles of the bound allow a second broadcast stage or a third product stage if placed
-timing needs one. The read and write of one span are 2 cycles apart, less than the 4-cycle span
-spacing, so the single SRAM port does not see two accesses in one cycle. The tile holds its span sum
-until its next span end, which is always later than the lane sum's pass.
+The filter looks ahead floor((3 + half)/4) = 3 beats and back ceil(half/4) = 3 beats, so the latency
+is 21 cycles. The 3 spare cycles of the bound allow a second broadcast stage or a third product stage
+if placed timing needs one. The read and write of one span are 2 cycles apart, less than the 4-cycle
+span spacing, so the single SRAM port does not see two accesses in one cycle. The tile holds its span
+sum until its next span end, which is always later than the lane sum's pass.
 
-``TAPS`` is odd, 11 to 19, and planned at 15 (8 products). It is set once, from the first placed run,
-to the value that brings the placed tile nearest 20,000 cells and the whole design nearest 334,000
-placed cells. Throughput does not depend on it.
+Tap count
+~~~~~~~~~
+
+``TAPS`` was planned at 15 and set once from the first cell counts of the tile. Trial synthesis gave
+8,625 cells at 15 taps and 10,052 at 19, and the first placement 8,915 cells at 15 taps and 10,865 at
+19. Of the accepted counts (odd, 11 to 19), 19 brings the placed tile nearest its planned size, so
+``TAPS`` is 19. Throughput does not depend on it.
 
 
 Frames
@@ -278,17 +291,20 @@ configuration loader is not busy. A frame that is not measured opens no spans an
 but it ends and receives a packet like any other. A frame is in progress from its start to its
 frame-end event.
 
-The frame-end event is a single cycle. For a measured frame it is the first cycle in which its
-``pix_eof`` has been taken, every address FIFO is empty and the last record write is done. For a frame
-that is not measured it comes a fixed number of cycles after its ``pix_eof``, and after any earlier
-frame's event. In both cases it comes at most 24 cycles after the edge that takes ``pix_eof``.
-Nothing that reads the SRAMs or writes the tiles starts before the event. At the event's edge the
-settings banks are copied, the phase-detect sample is latched and the readout starts.
+The frame-end event is a pulse of one cycle, and frames end in the order in which they started. It
+waits until ``pix_eof`` has been taken, every address FIFO is empty and the last record write is done.
+Counted from the edge that takes ``pix_eof``, the pulse is raised at edge 4 for a frame that is not
+measured. For a measured frame it is raised at edge 4 or at the edge that writes the frame's last
+record, whichever is later, which is edge 21 when the grid's last span ends on the ``pix_eof`` beat.
+Nothing that reads the SRAMs or writes the tiles starts before the event. At the edge that ends the
+pulse the settings banks are copied, the phase-detect sample is latched and the readout starts. The
+frame is still in progress while the pulse is high, so a ``pix_sof`` taken at the edge that raises it
+starts a frame that is not measured.
 
-``pix_sof`` taken while a frame is in progress starts a frame that is not measured and has the stream
-error. If the frame in progress had not yet had its ``pix_eof``, it is closed at that beat as if
-``pix_eof`` had been taken, and it has the stream error too. Beats taken while no frame is in progress,
-other than a ``pix_sof``, are ignored and are not errors.
+``pix_sof`` taken while a frame is in progress starts a new frame, which counts in ``FRAME_COUNT``, is
+not measured and has the stream error. If the frame in progress had not yet had its ``pix_eof``, it is
+closed at that beat and has the stream error too. The stream checks apply from ``pix_sof`` to
+``pix_eof``. Beats after ``pix_eof`` and before the next ``pix_sof`` are ignored and are not errors.
 
 Stream checks
 ~~~~~~~~~~~~~
@@ -300,7 +316,8 @@ Each of these events sets the frame's stream error, which is flagged in its trai
 * ``pix_sol`` inside a line,
 * a valid beat outside a line without ``pix_sol``,
 * ``pix_eof`` without ``pix_eol``,
-* a line within the grid's rows (y0 to y0 + ny*h - 1) that ends before beat x0 + nx*wb,
+* a line within the grid's rows (y0 to y0 + ny*h - 1) that ends before beat x0 + nx*wb, checked
+  against the active grid in every frame, measured or not,
 * ``pix_sof`` while a frame is in progress.
 
 A frame that ends before the grid's last line is not a stream error. The windows that were opened
@@ -322,21 +339,40 @@ Writing 1 to ``COMMIT`` bit 0 sets the commit request. A copy from pending to ac
 * at the next edge after the request is set, if no ``pix_sof`` has been taken since reset, at that
   edge included.
 
-After the first ``pix_sof`` copies are taken only at frame ends. A copy clears the request and sets
-``STATUS.commit_taken``. At every frame-end event that is not dropped the readout bank is loaded from
-the active bank, and at the same edge the active bank is loaded from pending if the copy is taken. The
-same-cycle rules are given in Merula-AFS interface, section Where requests meet.
+After the first ``pix_sof`` copies are taken only at frame ends. A copy clears the request, sets
+``STATUS.commit_taken`` and starts the loader, which is busy from the edge of the copy. At every
+frame-end event that is not dropped the readout bank is loaded from the active bank, and at the same
+edge the active bank is loaded from pending if the copy is taken. The same-cycle rules are given in
+Merula-AFS interface, section Where requests meet.
 
 Configuration loader
 ~~~~~~~~~~~~~~~~~~~~
 
-After each copy, and once after reset, the loader writes the active filter settings of each band into its
-four tiles. All four bands are written in parallel with 13 writes on the configuration bus:
-``cfg_address`` 0 to 9 for the coefficients, 10 for the shift, 11 for coring and 12 for the threshold.
-Coefficient addresses beyond half may be written or skipped. The loader is busy from the copy (or the
-reset release) until the tiles have captured its last write, which is well under 64 cycles. A copy
-while the loader is busy keeps it busy until the tiles hold the active bank as it stands after that
-copy.
+After each copy, and once after a core reset, the loader writes the active filter settings of every
+band, enabled or not, into its tiles. The bands share ``cfg_address`` and ``cfg_data``, so they are
+written one after another, band 0 first. A band takes 13 writes, one a cycle: the coefficients at
+``cfg_address`` 0 to 9, then the shift at 10, coring at 11 and the threshold at 12, each zero-extended
+to 16 bits. That is 52 writes in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - First write registered
+     - ``loader_busy`` falls
+   * - after a copy
+     - 1 edge after the copy
+     - 57 edges after the copy
+   * - after a core reset
+     - 9th normal edge
+     - 65th normal edge
+
+``loader_busy`` falls 5 cycles after the last write, when every tile holds it. The 8 cycles of wait
+after a reset let the tiles' own reset pipeline release first. A copy while the loader is busy
+restarts it from band 0. Settings act at once on data in flight, so the loader writes only while the
+band pipelines are idle, which holds because a copy comes only at a frame-end event or before the first
+frame, and a frame that starts while the loader is busy is not measured.
 
 
 Statistics stream
@@ -416,7 +452,9 @@ If ``pix_sof`` is taken while the readout is still sending frame N before its tr
 fetches no more records. The beat on the port in that cycle, if any, stays until it is taken. The
 trailer follows with the truncated flag and ``stat_last``, ``STATUS.overrun`` is set and the tracker
 skips frame N. If the trailer is already offered when ``pix_sof`` is taken, the packet is complete and
-no overrun is flagged. The readout issues no SRAM read after the edge that takes ``pix_sof``.
+no overrun is flagged. Records already fetched but not yet offered are dropped. Counted from the edge
+that takes ``pix_sof``, the readout's last SRAM read is at edge 2 and the record unit's first read of
+the new frame at edge 22 or later, because a span is at least 4 beats long.
 
 If a frame-end event comes while the packet of an earlier frame is still unfinished (the readout or
 the tracker is busy), the frame is dropped whole. It gets no packet and no tracker run, the readout
@@ -427,19 +465,20 @@ phase-detect latch still take place. The earlier packet goes out intact.
 Tracker
 -------
 
-The tracker runs once per frame when the trailer passes. It runs if ``tracker_enable`` is set in the
-readout bank and the frame is clean (trailer bits 16 to 19 all 0). When a frame-end event that is not
-dropped loads a readout bank with ``tracker_enable`` clear, ``valid`` is cleared and the other state
-keeps its value. Any other skipped frame leaves the state unchanged.
+The tracker acts once per packet, in the cycle after the trailer passes. It runs if
+``tracker_enable`` is set in the readout bank and the frame is clean (trailer bits 16 to 19 all 0).
+If ``tracker_enable`` is clear, the whole state returns to its reset value instead, so ``SMOOTH`` and
+``LENS_STATE`` read 0, while ``FOCUS`` keeps the last run's value. A dropped frame has no trailer and
+leaves the state unchanged, as does any other frame that does not run.
 
 The state is ``valid`` (1 bit), S (64 bits unsigned), P (16 bits unsigned) and ``dir`` (1 bit, 1 =
 downward), all 0 after reset. The settings are the band weights w[b] (8 bits unsigned), the row and
 column masks, the filter shift k (0 to 7), ``step``, ``lens_min``, ``lens_max`` and ``home`` (16 bits
 unsigned each), ``conf_min`` (16 bits unsigned) and ``gain`` (16 bits signed, Q8).
 
-If the lens port still holds an untaken position when a run would start, the run is skipped. The state,
-``lens_valid`` and ``lens_position`` are unchanged and ``STATUS.lens_skip`` is set. Otherwise the run
-computes, with signed arithmetic wide enough to be exact::
+If ``lens_valid`` is still high in the cycle after the trailer passes, the run is skipped. The
+state, ``FOCUS``, ``lens_valid`` and ``lens_position`` are unchanged and ``STATUS.lens_skip`` is set.
+Otherwise the run computes, with signed arithmetic wide enough to be exact::
 
     F   = sum over enabled bands b and windows with ROWS[r] and COLS[c] of w[b] * energy(b, r, c)
     Pb  = valid ? P : home
@@ -458,7 +497,8 @@ else ``lens_max`` if x > ``lens_max``, else x. The product disp x gain is 32 bit
 (Ppd - Phc) x conf is a signed difference times the unsigned 16-bit confidence.
 
 The run then sets P = Pf, S = S', ``dir`` = D' and ``valid`` = 1, offers Pf on ``lens_position``
-until it is taken, loads ``FOCUS`` with F and ``SMOOTH`` with S', and sets ``STATUS.lens_update``.
+until it is taken, loads ``FOCUS`` with F and sets ``STATUS.lens_update``. ``SMOOTH`` reads S. The
+position is offered 14 cycles after the trailer passes, and the tracker counts as busy until then.
 
 Phase-detect fusion
 ~~~~~~~~~~~~~~~~~~~
@@ -466,7 +506,8 @@ Phase-detect fusion
 ``pd_ready`` is high whenever the core is out of reset. Each transfer on the phase-detect port writes
 the sample register (disparity and confidence) and sets the fresh flag. At every frame-end event,
 dropped or not, the sample register and the fresh flag are latched for the tracker and the fresh flag
-is cleared. The tracker uses disp, conf and pd_fresh from that latch. ``PD_SAMPLE`` reads the latched
+is cleared. The tracker takes disp, conf and pd_fresh from that latch as it stands when the trailer
+passes. ``PD_SAMPLE`` reads the latched
 sample, or 0 if it was not fresh.
 
 
@@ -502,10 +543,11 @@ Clock gating
 Each tile has its own clock gate (an ICG behind ``afs_clock_gate``) at its clock root. Its enable is
 ``band_enable_q | cfg_write_q | rst_q`` and its test enable is ``scan_en``. The three registers that
 form the enable are clocked ahead of the gate, so the gate stays open until each of them has settled
-and a gated tile can always be woken. A gate can close only after the loader run that follows a copy,
-and a copy comes only at a frame-end event, when all spans of the frame have been written, or before
-the first frame. A gated tile therefore holds no span flag or sum that its record unit still expects,
-and a band that becomes enabled is clocked by the loader's writes before its first measured frame.
+and a gated tile can always be woken. A band's enable changes only with a copy, and a copy comes only
+at a frame-end event, when all spans of the frame have been written, or before the first frame. A
+gated tile therefore holds no span flag or sum that its record unit still expects. The loader's writes
+open the gate of every band, so a disabled band also takes the active settings, and a band that
+becomes enabled holds them before its first measured frame.
 
 
 Resets
@@ -547,8 +589,11 @@ What each reset does
 A core reset alone clears the core state, the register file with all three banks, the window map, the
 tracker state and ``FRAME_COUNT``, and it runs the configuration loader once after its release. Frames
 in progress are abandoned and the SRAM contents are left as they are, which the first-line rule and the
-window map make harmless. The bridge is not reset, so an acknowledge already under way completes, and
-a request that arrives during the reset is held and carried out after it.
+window map make harmless. The bridge is not reset, so an acknowledge already under way completes,
+even when the reset then clears the register that was accessed. A request that the core side sees
+during the reset waits until the reset ends. If the reset arrives in the cycle in which the core side
+performs an access, the access is cancelled and performed again after the reset. Each request is
+therefore carried out exactly once, either before the reset or on the state after it.
 
 A register-port reset alone clears both sides of the bridge. The core state, the registers and the
 frames in progress are not touched. An access that the core side has already performed stays done,
@@ -589,7 +634,7 @@ Minimum lengths
 
 ``rst_n`` must be low long enough for the synchronizer to assert (up to 4 edges), for the reset to
 reach the tile logic (3 edges) and for idle beats to flush the tile datapath registers that have no
-reset (21 edges at 19 taps, from the tile input register through lane 3's lane sum and the history
+reset (21 edges, from the tile input register through lane 3's lane sum and the history
 lookback). That is 28 cycles, and 4 cycles of margin give 32. 32 ``clk`` cycles are 29.1 ns, which is
 8 ``reg_clk`` cycles rounded up.
 
@@ -615,8 +660,9 @@ Floorplan
 Tile
 ~~~~
 
-The tile is logic only, a 3:1 rectangle with standard cells on 58% of its core in the routed layout.
-The core is sized from the routed cell area, not the synthesized one.
+The tile is logic only, with a 3:1 core that holds standard cells on 58% of its area in the routed
+layout. The first placed run at 19 taps fixed the outline, sized from its placed cell area, which
+already includes scan.
 
 .. list-table::
    :header-rows: 1
@@ -624,18 +670,20 @@ The core is sized from the routed cell area, not the synthesized one.
 
    * - Quantity
      - Value
-   * - synthesized cell area (first estimate)
-     - 2,700 um2
-   * - with scan, clock tree and repair (+16%)
-     - 3,130 um2
+   * - placed cell area before the clock tree
+     - 1,600 um2
+   * - with clock tree and repair (+8%)
+     - 1,730 um2
    * - core area at 58%
-     - 5,400 um2
-   * - core height
-     - 157 rows of 0.27 um, 42.39 um
+     - 2,980 um2
+   * - core height, rounded up to whole rows
+     - 117 rows of 0.27 um, 31.59 um
    * - core width (3 x height)
-     - 127.17 um, 2,355 sites of 0.054 um
-
-The first placed run fixes the outline, which stays a whole number of rows high.
+     - 94.77 um, 1,755 sites of 0.054 um
+   * - core origin in the die
+     - (1.08, 0.54) um, 20 sites and 2 rows
+   * - die
+     - 96.93 x 32.67 um, 1,795 sites by 121 rows
 
 All pins are on the long south edge. The beat, control and configuration inputs lie toward the west
 end and the lane sum pins toward the east end, so a lane sum crosses one tile pitch from ``sum_out`` of
@@ -648,7 +696,7 @@ lane-sum stage (``acc_``, ``held_``, ``sum_out_``). Within a column the register
 the LSB (south) to the MSB (north). These regions are the slice plan. The flow applies it and the
 slice script checks the datapath registers of the routed tile against it.
 
-The tile routes on M1 to M6. The third of M6 nearest the pin edge (14.1 um, about 220 horizontal
+The tile routes on M1 to M6. The third of M6 nearest the pin edge (10.89 um, about 170 horizontal
 tracks at the 0.064 um pitch) holds no tile metal and is left to the top, which runs about 120
 west-to-east signals over each tile (the beat and its flags and the lane sum). The tile's M6 power
 straps lie in the other two thirds, and its power pins are on M6.
@@ -671,44 +719,52 @@ is a whole number of rows, and the macros are placed on the placement grid, mirr
      - 10
      - 2.70 um
    * - row 0 (band 0, mirrored)
-     - 157
-     - 42.39 um
+     - 121
+     - 32.67 um
    * - pin channel A
      - 37
      - 9.99 um
    * - row 1 (band 1)
-     - 157
-     - 42.39 um
+     - 121
+     - 32.67 um
    * - gap between row pairs
      - 8
      - 2.16 um
    * - row 2 (band 2, mirrored)
-     - 157
-     - 42.39 um
+     - 121
+     - 32.67 um
    * - pin channel B
      - 37
      - 9.99 um
    * - row 3 (band 3)
-     - 157
-     - 42.39 um
+     - 121
+     - 32.67 um
    * - north strip
-     - 74
-     - 19.98 um
+     - the rest of the core, at least 56
+     - at least 15 um
    * - core margin
      - 10
      - 2.70 um
 
-That is 804 rows, 217.1 um. From west to east the die holds a core margin of 2.7 um, a west strip of
-about 20 um, four tile columns of 127.17 um with three gaps of 2.16 um (515.2 um), an east strip of
-about 28 um, the SRAM column (16.72 um) and a core margin of 2.7 um, so about 585 um. The die estimate
-is 585 by 217 um.
+The array itself is 566 rows (152.82 um) high. The four SRAMs (16.72 by 42 um each) are stacked in a
+column against the east edge of the core, with about 14.5 um of gaps between them for pins, so the
+column is about 183 um high. It is taller than the array and sets the core height, and the north
+strip takes what is left above the array.
+
+From west to east the die holds a core margin of 50 sites (2.7 um), a west strip of 380 sites
+(20.52 um), the four tile columns, an east strip of at least 20 um, the SRAM column and a core margin
+of 2.7 um. Each tile column starts on the 0.432 um grid shared by the sites and the M5 tracks of the
+tile pins. The smallest pitch on that grid with at least 40 sites (2.16 um) between columns is
+99.36 um, which leaves gaps of 45 sites (2.43 um) and makes the array 395.01 um wide. The die size
+follows from these rules and is fixed by the first placed top run.
 
 The gaps between columns and between the row pairs hold no standard cells, because rows that short get
 no tap cells. The west strip holds the pixel and phase-detect inputs, the span controller and the
 broadcast registers, one copy per pin channel. The east strip holds the record units, the readout and
-the tracker. The SRAMs stand at the east edge of the die, one beside each band row, in orientation R0
-so that their pins face west toward their record unit. The north strip holds the register bridge and
-the register file.
+the tracker. The SRAMs stand in orientation R0, so that their pins face west toward the record units.
+Each SRAM stands at the foot of its band row, or higher where the SRAM below is in the way. The gap
+above SRAM 0 takes the statistics pins and the gap above SRAM 2 the lens and scan outputs. The north
+strip holds the register bridge and the register file.
 
 .. list-table::
    :header-rows: 1
@@ -752,16 +808,16 @@ Budgets
    * - cycle
      - 909 ps, less 27 ps setup uncertainty and 5% OCV on cells and nets
    * - broadcast
-     - one cycle from the broadcast register to the farthest tile input, about 410 um of wire (at
+     - one cycle from the broadcast register to the farthest tile input, about 320 um of wire (at
        most 500 um)
    * - lane sum
-     - one tile pitch (129.3 um) of wire and a 44-bit add in one cycle
+     - one column pitch (99.36 um) of wire and a 44-bit add in one cycle
    * - SRAM read (estimate)
      - 240 ps clock to output and 55 ps setup, and a 45-bit saturating add, in one cycle
    * - latency
-     - 20 of 24 cycles (21 at 19 taps)
+     - 21 of 24 cycles
    * - cells
-     - tile 20,000 and top 14,000 as placed, with the limits' ceiling at twice each figure
+     - tile 20,000 and top 14,000 as placed (planned), with the limits' ceiling at twice each figure
    * - SLVT
      - at most 32% of the cells of each level, LVT and RVT first
    * - static IR drop
