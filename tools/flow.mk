@@ -1,0 +1,93 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= $(CURDIR)/build
+FLOW_THREADS ?= 4
+
+SYNTH_EXE ?= gatesyn
+OPENROAD_EXE ?= $(shell command -v laypnr)
+
+# libraries for synthesis
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+SYNTH_VTS ?= LVT RVT SLVT
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VTS),$(filter-out %_FAKE.lib,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_*.lib*)))
+SYNTH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+# Flops are limited to DFFHQN, which the scan step swaps for SDFH with the same pins.
+# DFFHQx4 has no scan twin. Of the clock gates only ICGx1, which the RTL instantiates,
+# is left free.
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICGx[2-8]*
+SYNTH_EFFORT ?= medium
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD_DIR)/$(1)/orfs \
+	OPENROAD_EXE=$(OPENROAD_EXE) \
+	NUM_CORES=$(FLOW_THREADS)
+
+level_setting = $(shell $(call orfs,$(1)) print-$(2) | sed -n 's/^$(2): //p')
+
+# synthesis, then the stock flow from the netlist
+define level_rules
+$(1)_RTL := $$(call level_setting,$(1),VERILOG_FILES)
+$(1)_SDC := $$(call level_setting,$(1),SDC_FILE)
+$(1)_MACRO_LIBS := $$(call level_setting,$(1),ADDITIONAL_LIBS)
+$(1)_RESULTS := $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
+$(1)_NETLIST := $(BUILD_DIR)/$(1)/synth/$(1).v
+
+$$($(1)_NETLIST): $$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS) tools/synth.tcl tools/flow.mk
+	mkdir -p $$(@D)
+	SYNTH_TOP=$(1) \
+	SYNTH_RTL="$$($(1)_RTL)" \
+	SYNTH_SDC=$$($(1)_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(SYNTH_LIBS) $$($(1)_MACRO_LIBS)" \
+	SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_DONT_TOUCH="$$($(1)_DONT_TOUCH)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_REPORTS=$$(@D)/reports \
+	SYNTH_NETLIST=$$@ \
+	$(SYNTH_EXE) tools/synth.tcl 2> $$(@D)/synth.log
+
+$(1)-synth: $$($(1)_NETLIST)
+
+# The stock flow remakes its synthesis step on every call, so its results are held as
+# they are for the later stages. A new netlist removes the first database instead, which
+# makes every stage after it run again.
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST)
+	rm -f $$($(1)_RESULTS)/1_synth.odb
+	$$(call orfs,$(1)) SYNTH_NETLIST_FILES=$$< $$@
+
+$(1)-%: $$($(1)_RESULTS)/1_2_yosys.v
+	$$(call orfs,$(1)) SYNTH_NETLIST_FILES=$$($(1)_NETLIST) \
+		-o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc $$*
+
+# placed layout as DEF, for the early sign-off run
+$(1)-placed-def: $(1)-place
+	ODB_FILE=$$($(1)_RESULTS)/3_place.odb DEF_FILE=$(BUILD_DIR)/$(1)/$(1)_placed.def \
+		$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/scripts/write_def.tcl
+
+# routed layout as DEF, for sign-off
+$(1)-final-def: $(1)-finish
+	ODB_FILE=$$($(1)_RESULTS)/6_final.odb DEF_FILE=$(BUILD_DIR)/$(1)/$(1)_final.def \
+		$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/scripts/write_def.tcl
+
+# abstract and timing views, one session a corner
+$(1)-views:
+	mkdir -p $(BUILD_DIR)/$(1)/views
+	for corner in slow typical fast; do \
+		libs=`$$(call orfs,$(1)) print-$$$$(echo $$$$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p'`; \
+		LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_LIBS="$$$$libs" VIEW_DIR=$(BUILD_DIR)/$(1)/views \
+		VIEW_DB=$$($(1)_RESULTS)/$(VIEW_SOURCE) LEVEL_SDC=$$($(1)_SDC) PLATFORM_DIR=$(ASAP7_DIR) \
+		$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/scripts/views.tcl \
+		> $(BUILD_DIR)/$(1)/views/$$$$corner.log 2>&1 || exit 1; \
+	done
+endef
+
+afs_tile_DONT_TOUCH = u_clock_gate.u_cell
+# The reset bypass muxes keep their own cells, so that case analysis on test_mode cuts the raw
+# resets off the logic in functional mode.
+afs_top_DONT_TOUCH = u_reset_control
+VIEW_SOURCE ?= 3_place.odb
+
+$(foreach config,$(wildcard flow/*/config.mk),$(eval $(call level_rules,$(notdir $(patsubst %/,%,$(dir $(config)))))))
