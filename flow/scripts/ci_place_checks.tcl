@@ -116,12 +116,20 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
 }
 printed {check_placement -verbose}
+# A block is fed over its supply pins. The top is fed at the package bumps, which sign-off
+# gives as source points, so its grid needs no pins.
+set feed pins
+if {[info exists ::env(CHECK_FEED)]} {
+  set feed $::env(CHECK_FEED)
+}
 foreach name [dict values $supply_net] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     fail "there is no net $name"
   } elseif {[llength [$net getBTerms]] == 0} {
-    fail "$name has no pins"
+    if {$feed eq "pins"} {
+      fail "$name has no pins"
+    }
     printed [list check_power_grid -net $name -dont_require_terminals]
   } else {
     printed [list check_power_grid -net $name]

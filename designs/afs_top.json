@@ -1,0 +1,95 @@
+{
+  "top": "afs_top",
+  "files": [
+    "rtl/afs_pkg.sv",
+    "rtl/afs_clock_gate.sv",
+    "rtl/afs_tile_config.sv",
+    "rtl/afs_tile_fir.sv",
+    "rtl/afs_tile_post.sv",
+    "rtl/afs_tile_flags.sv",
+    "rtl/afs_tile_accum.sv",
+    "rtl/afs_tile.sv",
+    "rtl/afs_sync.sv",
+    "rtl/afs_reset_control.sv",
+    "rtl/afs_reg_bridge.sv",
+    "rtl/afs_reg_file.sv",
+    "rtl/afs_config_loader.sv",
+    "rtl/afs_tracker.sv",
+    "rtl/afs_fifo.sv",
+    "rtl/afs_pixel_input.sv",
+    "rtl/afs_span_control.sv",
+    "rtl/afs_broadcast.sv",
+    "rtl/afs_record_unit.sv",
+    "rtl/afs_sram.sv",
+    "rtl/afs_readout.sv",
+    "rtl/afs_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "afs_tb",
+    "files": [
+      "tb/afs_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/workload"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=commit",
+      "+test=backpressure",
+      "+test=phase_detect",
+      "+test=bands",
+      "+test=windows",
+      "+test=saturation",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_cycles",
+      "+test=overrun"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/afs_model.py",
+  "macros": [
+    "afs_tile",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/afs_top/config.mk",
+    "sdc": [
+      "constraints/afs_top_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

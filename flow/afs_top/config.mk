@@ -1,0 +1,66 @@
+export DESIGN_NAME = afs_top
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+# sources
+# The tile is a hardened macro here, so only the top's own units are read.
+TOP_UNITS = afs_sync afs_reset_control afs_reg_bridge afs_reg_file afs_config_loader \
+  afs_tracker afs_fifo afs_pixel_input afs_span_control afs_broadcast afs_record_unit \
+  afs_sram afs_readout afs_top
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/afs_pkg.sv $(foreach unit,$(TOP_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv)
+export SDC_FILE = $(PROJECT_DIR)/constraints/afs_top_func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# macros
+TILE_VIEWS ?= $(PROJECT_DIR)/build/afs_tile/views
+export TILE_LEF ?= $(TILE_VIEWS)/afs_tile.lef
+export TILE_SLOW_LIB ?= $(TILE_VIEWS)/afs_tile_slow.lib
+export TILE_FAST_LIB ?= $(TILE_VIEWS)/afs_tile_fast.lib
+export TILE_GDS ?= $(PROJECT_DIR)/build/afs_tile/orfs/results/asap7/afs_tile/base/6_final.gds
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(TILE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(TILE_SLOW_LIB) $(SRAM_LIB)
+export ADDITIONAL_GDS = $(TILE_GDS)
+
+# libraries and corners
+# The SRAM has only a typical view, which the constraints derate at both corners.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(SRAM_LIB)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/stage_timing.tcl
+
+# floorplan
+# 718 rows by 8,606 sites, with 10 rows and 50 sites from the die to the core. The height is
+# set by the SRAM column and the width by the tile columns and the two strips.
+export DIE_AREA = 0 0 464.724 193.86
+export CORE_AREA = 2.7 2.7 462.024 191.16
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export IO_PLACER_H = M4 M6
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_repair.tcl
+export TNS_END_PERCENT = 100
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl

@@ -1,0 +1,84 @@
+include = "signoff/afs_top.limits.toml"
+design = "designs/afs_top.json"
+
+[vars]
+tile_views = "build/afs_tile/views"
+
+[files]
+synth = "build/afs_top/synth/afs_top.v"
+def = "build/afs_top/orfs/results/asap7/afs_top/base/6_final.def"
+gds = "build/afs_top/orfs/results/asap7/afs_top/base/6_final.gds"
+
+# bumps on the M9 straps, every 50 um or so on each rail
+[power]
+sources.VDD = [
+  ["M9", 18.7, 25.0], ["M9", 18.7, 75.0], ["M9", 18.7, 125.0], ["M9", 18.7, 175.0],
+  ["M9", 66.7, 25.0], ["M9", 66.7, 75.0], ["M9", 66.7, 125.0], ["M9", 66.7, 175.0],
+  ["M9", 114.7, 25.0], ["M9", 114.7, 75.0], ["M9", 114.7, 125.0], ["M9", 114.7, 175.0],
+  ["M9", 162.7, 25.0], ["M9", 162.7, 75.0], ["M9", 162.7, 125.0], ["M9", 162.7, 175.0],
+  ["M9", 210.7, 25.0], ["M9", 210.7, 75.0], ["M9", 210.7, 125.0], ["M9", 210.7, 175.0],
+  ["M9", 258.7, 25.0], ["M9", 258.7, 75.0], ["M9", 258.7, 125.0], ["M9", 258.7, 175.0],
+  ["M9", 306.7, 25.0], ["M9", 306.7, 75.0], ["M9", 306.7, 125.0], ["M9", 306.7, 175.0],
+  ["M9", 354.7, 25.0], ["M9", 354.7, 75.0], ["M9", 354.7, 125.0], ["M9", 354.7, 175.0],
+  ["M9", 402.7, 25.0], ["M9", 402.7, 75.0], ["M9", 402.7, 125.0], ["M9", 402.7, 175.0],
+  ["M9", 450.7, 25.0], ["M9", 450.7, 75.0], ["M9", 450.7, 125.0], ["M9", 450.7, 175.0],
+]
+sources.VSS = [
+  ["M9", 30.7, 50.0], ["M9", 30.7, 100.0], ["M9", 30.7, 150.0], ["M9", 78.7, 50.0],
+  ["M9", 78.7, 100.0], ["M9", 78.7, 150.0], ["M9", 126.7, 50.0], ["M9", 126.7, 100.0],
+  ["M9", 126.7, 150.0], ["M9", 174.7, 50.0], ["M9", 174.7, 100.0], ["M9", 174.7, 150.0],
+  ["M9", 222.7, 50.0], ["M9", 222.7, 100.0], ["M9", 222.7, 150.0], ["M9", 270.7, 50.0],
+  ["M9", 270.7, 100.0], ["M9", 270.7, 150.0], ["M9", 318.7, 50.0], ["M9", 318.7, 100.0],
+  ["M9", 318.7, 150.0], ["M9", 366.7, 50.0], ["M9", 366.7, 100.0], ["M9", 366.7, 150.0],
+  ["M9", 414.7, 50.0], ["M9", 414.7, 100.0], ["M9", 414.7, 150.0],
+]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/afs_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/afs_top_shift.sdc"]
+
+[[macro]]
+name = "afs_tile"
+lef = "$tile_views/afs_tile.lef"
+gds = "build/afs_tile/orfs/results/asap7/afs_tile/base/6_final.gds"
+lib = { slow = "$tile_views/afs_tile_slow.lib", typical = "$tile_views/afs_tile_typical.lib", fast = "$tile_views/afs_tile_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes both resets straight to the logic, and the tester holds them steady while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside pins; each enters a two-flop synchroniser in every domain that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request_q*", "u_reg_bridge.acknowledge_q*"]
+reason = "request and acknowledge levels of the register bridge, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.request_write_q*", "u_reg_bridge.request_word_q*", "u_reg_bridge.request_wdata_q*", "u_reg_bridge.response_q*"]
+reason = "held from before the request level rises (or the acknowledge level for the response) until the other side has seen it"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "test inputs, held constant in each mode"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped to scan flops and stitched into chains 16 to 19 during placement"
