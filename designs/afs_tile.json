@@ -27,6 +27,7 @@
     "top": "afs_tb",
     "files": [
       "rtl/afs_sync.sv",
+      "rtl/afs_reset_mux.sv",
       "rtl/afs_reset_control.sv",
       "rtl/afs_reg_bridge.sv",
       "rtl/afs_reg_file.sv",

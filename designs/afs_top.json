@@ -10,6 +10,7 @@
     "rtl/afs_tile_accum.sv",
     "rtl/afs_tile.sv",
     "rtl/afs_sync.sv",
+    "rtl/afs_reset_mux.sv",
     "rtl/afs_reset_control.sv",
     "rtl/afs_reg_bridge.sv",
     "rtl/afs_reg_file.sv",

@@ -12,6 +12,8 @@ module afs_reset_control (
   logic core_rst_sync;
   logic bridge_core_rst_sync;
   logic bridge_reg_rst_sync;
+  logic core_rst_pin;
+  logic bridge_rst_pin;
 
   // both edges of each reset pass the two flops
   afs_sync u_core_rst_sync (
@@ -33,8 +35,28 @@ module afs_reset_control (
   );
 
   // scan bypass
-  assign core_rst = test_mode ? ~rst_n : core_rst_sync;
-  assign bridge_core_rst = test_mode ? ~reg_rst_n : bridge_core_rst_sync;
-  assign bridge_reg_rst = test_mode ? ~reg_rst_n : bridge_reg_rst_sync;
+  assign core_rst_pin = ~rst_n;
+  assign bridge_rst_pin = ~reg_rst_n;
+
+  afs_reset_mux u_core_bypass (
+    .test_mode        (test_mode),
+    .test_reset       (core_rst_pin),
+    .functional_reset (core_rst_sync),
+    .reset            (core_rst)
+  );
+
+  afs_reset_mux u_bridge_core_bypass (
+    .test_mode        (test_mode),
+    .test_reset       (bridge_rst_pin),
+    .functional_reset (bridge_core_rst_sync),
+    .reset            (bridge_core_rst)
+  );
+
+  afs_reset_mux u_bridge_reg_bypass (
+    .test_mode        (test_mode),
+    .test_reset       (bridge_rst_pin),
+    .functional_reset (bridge_reg_rst_sync),
+    .reset            (bridge_reg_rst)
+  );
 
 endmodule
