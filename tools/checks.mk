@@ -9,7 +9,7 @@ YOSYS ?= yosys
 
 CHECKS_RTL ?= rtl/afs_pkg.sv $(filter-out rtl/afs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 STDCELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
-RTL_CELL_MODELS ?= $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+RTL_CELL_MODELS ?= $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(STDCELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 SRAM_MODEL ?= $(PLATFORM_DIR)/verilog/fakeram_256x64.v
 
 # kit models in all three flavours, for netlists
