@@ -68,6 +68,9 @@ module afs_tracker
   logic [7:0]  band_weight;
 
   // weighted energy pipeline
+  logic                            window_selected;
+  logic [RECORD_ENERGY_BITS-1:0]   window_energy;
+  logic [7:0]                      window_weight;
   logic [RECORD_ENERGY_BITS-1:0]   mac_energy;
   logic [7:0]                      mac_weight;
   logic [RECORD_ENERGY_BITS+7:0]   product;
@@ -143,6 +146,23 @@ module afs_tracker
   assign band_weight = ro_weights[8*trk_band +: 8];
   assign frame_clean = trk_data[19:16] == 4'd0;
 
+  // window select
+  // The mask and weight lookups are registered before they gate the energy, because they start
+  // late at the readout and cannot also drive the whole energy word in the same cycle. The run
+  // count above absorbs the extra cycle.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      window_selected <= 1'b0;
+    end else begin
+      window_selected <= selected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_energy <= trk_data[RECORD_ENERGY_BITS-1:0];
+    window_weight <= band_weight;
+  end
+
   // weight times energy
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -151,8 +171,8 @@ module afs_tracker
       product <= '0;
       header_pipe <= '0;
     end else begin
-      mac_energy <= selected ? trk_data[RECORD_ENERGY_BITS-1:0] : '0;
-      mac_weight <= selected ? band_weight : 8'd0;
+      mac_energy <= window_selected ? window_energy : '0;
+      mac_weight <= window_selected ? window_weight : 8'd0;
       product <= mac_energy * mac_weight;
       header_pipe <= {header_pipe[0], header_seen};
     end
