@@ -73,7 +73,7 @@ $(1)-final-def: $(1)-finish
 		$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/scripts/write_def.tcl
 
 # abstract and timing views, one session a corner
-$(1)-views:
+$(1)-views: $(1)-$(VIEW_TARGET)
 	mkdir -p $(BUILD_DIR)/$(1)/views
 	for corner in slow typical fast; do \
 		libs=`$$(call orfs,$(1)) print-$$$$(echo $$$$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p'`; \
@@ -85,9 +85,7 @@ $(1)-views:
 endef
 
 afs_tile_DONT_TOUCH = u_clock_gate.u_cell
-# The reset bypass muxes keep their own cells, so that case analysis on test_mode cuts the raw
-# resets off the logic in functional mode.
-afs_top_DONT_TOUCH = u_reset_control
-VIEW_SOURCE ?= 3_place.odb
+VIEW_SOURCE ?= 6_final.odb
+VIEW_TARGET ?= finish
 
 $(foreach config,$(wildcard flow/*/config.mk),$(eval $(call level_rules,$(notdir $(patsubst %/,%,$(dir $(config)))))))
