@@ -59,7 +59,7 @@
     "data": [
       "tests/cases/workload"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
