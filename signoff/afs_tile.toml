@@ -6,6 +6,13 @@ synth = "build/afs_tile/synth/afs_tile.v"
 def = "build/afs_tile/afs_tile_final.def"
 gds = "build/afs_tile/orfs/results/asap7/afs_tile/base/6_final.gds"
 
+# The SoC's bumps are 50 um apart on each rail, with the ground bumps halfway between the supply
+# bumps. The tile's M6 straps are its supply pins, so each bump that falls on the tile feeds one
+# strap of its rail.
+[power]
+sources.VDD = [["M6", 9.35, 22.214], ["M6", 59.35, 22.214]]
+sources.VSS = [["M6", 34.35, 16.43], ["M6", 84.35, 16.43]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/afs_tile.sdc"]
@@ -15,6 +22,15 @@ vars = { TIMING_MODE = "func" }
 name = "shift"
 sdc = ["constraints/afs_tile.sdc"]
 vars = { TIMING_MODE = "shift" }
+
+# The band's record SRAM stands in the top's RTL, which the testbench runs around the tile.
+[[macro]]
+name = "fakeram_256x64"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[15]"]
+reason = "the configuration bus is 16 bits wide for every band setting, and the widest tile field (coring and threshold) has 15"
 
 [[inserted]]
 hold = { scan_en = 0 }

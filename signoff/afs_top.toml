@@ -6,7 +6,7 @@ tile_views = "build/afs_tile/views"
 
 [files]
 synth = "build/afs_top/synth/afs_top.v"
-def = "build/afs_top/orfs/results/asap7/afs_top/base/6_final.def"
+def = "build/afs_top/afs_top_final.def"
 gds = "build/afs_top/orfs/results/asap7/afs_top/base/6_final.gds"
 
 # bumps on the M9 straps, every 50 um or so on each rail
@@ -76,6 +76,11 @@ reason = "held from before the request level rises (or the acknowledge level for
 scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "test inputs, held constant in each mode"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, and the interface specification has the bridge ignore bits 1:0"
 
 [[inserted]]
 hold = { scan_en = 0 }

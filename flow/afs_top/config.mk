@@ -12,6 +12,7 @@ TOP_UNITS = afs_sync afs_reset_mux afs_reset_control afs_reg_bridge afs_reg_file
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/afs_pkg.sv $(foreach unit,$(TOP_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv)
 export SDC_FILE = $(PROJECT_DIR)/constraints/afs_top_func.sdc
 export LEVEL_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/afs_top_shift.sdc
 
 # macros
 TILE_VIEWS ?= $(PROJECT_DIR)/build/afs_tile/views
@@ -57,10 +58,14 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # clock tree and repair
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_modes.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl

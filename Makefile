@@ -1,0 +1,103 @@
+.DEFAULT_GOAL := ci
+SHELL := /bin/bash
+
+include tools/flow.mk
+include tools/checks.mk
+include tools/equiv.mk
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_OUT = build/signoff
+SIGNOFF_THREADS ?= 8
+
+.PHONY: ci model cases bench mutants early-tile early-top afs_tile-picture afs_top-flat-timing afs_top-picture
+
+# continuous integration
+ci:
+	bash scripts/ci.sh
+
+# model and vectors
+model:
+	$(PYTHON) -m pytest model -q
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# testbench on the RTL
+bench:
+	$(SIGNOFF) run signoff/afs_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	$(SIGNOFF) run signoff/afs_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+
+# constraints before routing
+early-tile: ci-tile-place
+	$(SIGNOFF) run signoff/afs_tile.toml -j $(CI_THREADS) --early build/ci/afs_tile/afs_tile_placed.def --out $(SIGNOFF_OUT)/afs_tile.early
+
+
+# layout picture of the routed tile
+OPENROAD ?= openroad
+
+afs_tile-picture: afs_tile-final-def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ASAP7_DIR) PICTURE_DEF=$(BUILD_DIR)/afs_tile/afs_tile_final.def \
+		PICTURE_FILE=doc/images/afs_tile.png $(OPENROAD) -threads $(FLOW_THREADS) -exit flow/scripts/picture.tcl
+
+# timing across both levels, from each level's routed netlist and parasitics
+afs_top_FLAT_REPORTS = $(BUILD_DIR)/afs_top/flat
+afs_tile_FINAL = $(BUILD_DIR)/afs_tile/orfs/results/asap7/afs_tile/base/6_final
+afs_top_FINAL = $(BUILD_DIR)/afs_top/orfs/results/asap7/afs_top/base/6_final
+
+afs_top-flat-timing: afs_top-final-def
+	mkdir -p $(afs_top_FLAT_REPORTS)
+	for mode in func shift; do \
+		SLOW_LIB_FILES="$(filter-out %afs_tile_slow.lib,$(call level_setting,afs_top,SLOW_LIB_FILES))" \
+		FAST_LIB_FILES="$(filter-out %afs_tile_fast.lib,$(call level_setting,afs_top,FAST_LIB_FILES))" \
+		TILE_NETLIST=$(afs_tile_FINAL).v TILE_SPEF=$(afs_tile_FINAL).spef \
+		TOP_NETLIST=$(afs_top_FINAL).v TOP_SPEF=$(afs_top_FINAL).spef \
+		MODE=$$mode MODE_SDC=$(CURDIR)/constraints/afs_top_$$mode.sdc FLAT_REPORTS=$(afs_top_FLAT_REPORTS) \
+		$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit flow/scripts/flat_timing.tcl \
+		> $(afs_top_FLAT_REPORTS)/$$mode.log 2>&1 || exit 1; \
+		cat $(afs_top_FLAT_REPORTS)/$$mode.summary.txt; \
+	done
+
+# top through detailed placement for CI, on views of the CI tile
+# The gaps between tiles are kept free only once cells are legalized, so the top goes one step past global placement.
+ci_tile_views = $(CI_BUILD)/afs_tile/views
+ci_top = $(CI_BUILD)/afs_top
+ci_top_db = $(ci_top)/orfs/results/asap7/afs_top/base/3_5_place_dp.odb
+ci_flow = $(MAKE) --no-print-directory -f tools/flow.mk BUILD_DIR=$(CI_BUILD) FLOW_THREADS=$(CI_THREADS)
+
+.PHONY: ci-tile-views ci-top-place ci-floorplan
+
+ci-tile-views: ci-tile-flow
+	$(ci_flow) VIEW_TARGET=3_3_place_gp VIEW_SOURCE=3_3_place_gp.odb afs_tile-views
+
+ci-top-place: ci-tile-views
+	TILE_VIEWS=$(ci_tile_views) $(ci_flow) afs_top-3_5_place_dp
+	ODB_FILE=$(ci_top_db) DEF_FILE=$(ci_top)/afs_top_placed.def \
+		$(OPENROAD_EXE) -threads $(CI_THREADS) -exit flow/scripts/write_def.tcl \
+		> $(ci_top)/write_def.log 2>&1
+	CHECK_DB=$(ci_top_db) CHECK_SDC=$(afs_top_SDC) CHECK_FEED=bumps \
+		CHECK_LIBS="$$(TILE_VIEWS=$(ci_tile_views) $(call orfs,afs_top) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+		$(OPENROAD_EXE) -threads $(CI_THREADS) -exit flow/scripts/ci_place_checks.tcl \
+		> $(ci_top)/place_checks.log 2>&1; \
+	status=$$?; \
+	grep -E '^(place check|  )' $(ci_top)/place_checks.log; \
+	test $$status -eq 0 && grep -q '^place checks: passed' $(ci_top)/place_checks.log
+
+# floorplan and scan targets of both placed levels
+ci-floorplan: ci-top-place
+	$(PYTHON) scripts/check_floorplan.py --tile-def $(CI_BUILD)/afs_tile/afs_tile_placed.def \
+		--top-def $(ci_top)/afs_top_placed.def --tile-lef $(ci_tile_views)/afs_tile.lef
+
+early-top: ci-top-place
+	$(SIGNOFF) run signoff/afs_top.toml -j $(CI_THREADS) -D tile_views=build/ci/afs_tile/views \
+		--early build/ci/afs_top/afs_top_placed.def --out $(SIGNOFF_OUT)/afs_top.early
+
+# layout picture of the routed top
+afs_top-picture: afs_top-final-def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ASAP7_DIR) PICTURE_DEF=$(BUILD_DIR)/afs_top/afs_top_final.def \
+		PICTURE_MACRO_LEFS="$(BUILD_DIR)/afs_tile/views/afs_tile.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef" \
+		PICTURE_HIDE_SUPPLY=1 PICTURE_FILE=doc/images/afs_top.png $(OPENROAD) -threads $(FLOW_THREADS) -exit flow/scripts/picture.tcl

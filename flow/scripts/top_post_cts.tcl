@@ -1,0 +1,78 @@
+set block [ord::get_db_block]
+
+# register leaves of the tree
+# A leaf is a net of the clock tree that reaches register clock pins and no tile.
+proc clock_leaves {net} {
+  set leaves {}
+  set registers 0
+  set tiles 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      incr tiles
+    } elseif {[$master isSequential]} {
+      incr registers
+    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[clock_leaves [$output getNet]]
+        }
+      }
+    }
+  }
+  if {$registers && !$tiles} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+set leaves [clock_leaves [[$block findBTerm clk] getNet]]
+
+# one leaf buffer for each SRAM
+# Each SRAM gets a copy of the leaf buffer nearest its clock pin, on that buffer's input net,
+# so that it is clocked at the depth of the register leaves without loading one of them.
+foreach name $::sram_clock_pins {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest [$iterm getInst]
+        set nearest_distance $distance
+      }
+    }
+  }
+  set parent ""
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set parent [$iterm getNet]
+      set input_pin [[$iterm getMTerm] getName]
+    }
+    if {[$iterm isOutputSignal]} {
+      set output_pin [[$iterm getMTerm] getName]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_[regsub -all {\W} $name _]]
+  set net [odb::dbNet_create $block clknet_sram_[regsub -all {\W} $name _]]
+  $net setSigType CLOCK
+  [$buffer findITerm $input_pin] connect $parent
+  [$buffer findITerm $output_pin] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {$pin_x - [ord::microns_to_dbu 3]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "cts: $name clk driven by [$buffer getName] on [$parent getName], beside [$nearest getName]"
+}
+global_connect
+detailed_placement
+
+source [file join [file dirname [info script]] top_modes.tcl]
+
+# repair in both modes
+estimate_parasitics -placement
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+detailed_placement
+check_placement -verbose
