@@ -10,11 +10,18 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 SIGNOFF_THREADS ?= 8
 
-.PHONY: ci model cases bench mutants early-tile early-top afs_tile-picture afs_top-flat-timing afs_top-picture
+# Every level is rebuilt to GDS and judged by the sign-off command, then by the project's own
+# checks of what the command does not measure.
+SIGNOFF_STEPS = signoff-tile signoff-top check-latency check-reset-x check-slvt check-scan \
+	afs_top-flat-timing check-layout
+
+.PHONY: ci signoff signoff-tile signoff-top check-layout model cases bench mutants early-tile early-top afs_tile-picture afs_top-flat-timing afs_top-picture
 
 # continuous integration
+CI_STEPS = model mutants ci-tile-place ci-tile-equiv early-tile ci-floorplan early-top
+
 ci:
-	bash scripts/ci.sh
+	bash scripts/run_steps.sh ci $(CI_STEPS)
 
 # model and vectors
 model:
@@ -101,3 +108,29 @@ afs_top-picture: afs_top-final-def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ASAP7_DIR) PICTURE_DEF=$(BUILD_DIR)/afs_top/afs_top_final.def \
 		PICTURE_MACRO_LEFS="$(BUILD_DIR)/afs_tile/views/afs_tile.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef" \
 		PICTURE_HIDE_SUPPLY=1 PICTURE_FILE=doc/images/afs_top.png $(OPENROAD) -threads $(FLOW_THREADS) -exit flow/scripts/picture.tcl
+
+# sign-off of both levels from a clean build
+tile_results = $(BUILD_DIR)/afs_tile/orfs/results/asap7/afs_tile/base
+top_results = $(BUILD_DIR)/afs_top/orfs/results/asap7/afs_top/base
+top_reports = $(BUILD_DIR)/afs_top/orfs/reports/asap7/afs_top/base
+
+signoff:
+	bash scripts/run_steps.sh signoff $(SIGNOFF_STEPS)
+
+signoff-tile: afs_tile-final-def afs_tile-gds afs_tile-views
+	$(SIGNOFF) run signoff/afs_tile.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/afs_tile
+
+signoff-top: afs_top-final-def afs_top-gds
+	$(SIGNOFF) run signoff/afs_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/afs_top
+
+# the routed levels against the floorplan, scan and slice targets
+check-layout:
+	$(PYTHON) scripts/check_floorplan.py --tile-def $(BUILD_DIR)/afs_tile/afs_tile_final.def \
+		--top-def $(BUILD_DIR)/afs_top/afs_top_final.def --tile-lef $(BUILD_DIR)/afs_tile/views/afs_tile.lef
+	$(PYTHON) scripts/slice_report.py $(BUILD_DIR)/afs_tile/afs_tile_final.def \
+		$(foreach flavour,L R SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+check-slvt: SLVT_FILES = $(BUILD_DIR)/afs_tile/afs_tile_final.def $(BUILD_DIR)/afs_top/afs_top_final.def
+check-scan: SCAN_NETLISTS = $(top_results)/6_final.v $(tile_results)/6_final.v
+check-scan: SCAN_CHAIN_LISTS = afs_tile=$(tile_results)/scan_chains.txt afs_top=$(top_reports)/scan_chains.txt
+check-reset-x: RESET_X_FILES = $(top_results)/6_final.v $(tile_results)/6_final.v $(NETLIST_CELL_MODELS) $(SRAM_MODEL)

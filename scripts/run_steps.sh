@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
-# Each step is a make target. Every step runs, and the run fails if any of them failed.
+# Runs each named make target in turn. Every step runs, and the run fails if any of them failed.
 set -u
 
-steps=(${CI_STEPS:-model mutants ci-tile-place ci-tile-equiv early-tile ci-floorplan early-top})
+label=$1
+shift
 passed=0
 failed=0
 failures=()
 
-for step in "${steps[@]}"; do
+for step in "$@"; do
   echo "== $step"
   start=$(date +%s)
   if make --no-print-directory "$step"; then
@@ -24,5 +25,5 @@ done
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
-echo "ci: $passed passed, $failed failed"
+echo "$label: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
