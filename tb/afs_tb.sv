@@ -1064,6 +1064,7 @@ module afs_tb;
           stat_low_run++;
         end
       end
+      3: ;
       default: stat_ready <= 1'b0;
     endcase
     case (lens_mode)
@@ -1079,6 +1080,14 @@ module afs_tb;
       end
       default: lens_ready <= 1'b0;
     endcase
+  end
+
+  // ready stays high except while a trailer is offered
+  always begin
+    @(posedge clk);
+    #0.05;
+    if (stat_mode == 3)
+      stat_ready = !(stat_valid && stat_last);
   end
 
   // register master
@@ -2499,12 +2508,45 @@ module afs_tb;
     wait_quiet();
     check_results();
     check_status();
+
+    // test mode passes rst_n straight to the core, without the synchronizer edges
+    @(posedge clk);
+    #0.05;
+    test_mode = 1'b1;
+    repeat (6) @(posedge clk);
+    #0.05;
+    if (pd_ready !== 1'b1)
+      fail("test_mode with rst_n high holds the core in reset");
+    #0.3;
+    rst_n = 1'b0;
+    core_reset_model();
+    @(posedge clk);
+    #0.05;
+    if (pd_ready !== 1'b0)
+      fail("test_mode: pd_ready still high at the first clk edge after rst_n falls");
+    repeat (40) @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+    core_release_model();
+    @(posedge clk);
+    #0.05;
+    if (pd_ready !== 1'b1)
+      fail("test_mode: pd_ready still low at the first clk edge after rst_n rises");
+    reg_check(CTRL);
+    reg_check(FRAME_COUNT);
+    reg_check(LENS_STATE);
+    test_mode = 1'b0;
+    core_reset(rst_length);
+    repeat (80) @(posedge clk);
+    reg_check(ID);
+    check_status();
   endtask
 
   // a reset in each cycle of a register transfer
 
   task automatic run_reset_cycles();
     logic [31:0] mask = bank_mask(CTRL);
+    int late_acks = 0;
 
     for (int k = 0; k < 48; k++) begin
       bit write = k % 2 == 0;
@@ -2574,6 +2616,38 @@ module afs_tb;
       pending[CTRL >> 2] = readback;
       repeat (pick(0, 5)) @(posedge clk);
     end
+
+    // The register-port side runs normally at the two reg_clk edges after reg_rst_n falls, so an
+    // acknowledge due at one of them must still rise. The request is dropped before the release to
+    // keep it from being performed again.
+    for (int k = 0; k < 8; k++) begin
+      bit acked;
+      @(posedge reg_clk);
+      #0.05;
+      reg_write = 1'b0;
+      reg_addr = 16'(ID);
+      reg_req = 1'b1;
+      reg_outstanding = 1'b1;
+      repeat (k + 1) @(posedge reg_clk);
+      #0.41;
+      acked = reg_ack;
+      reg_rst_n = 1'b0;
+      for (int e = 1; e <= 2; e++) begin
+        @(posedge reg_clk);
+        #0.05;
+        if (reg_ack && !acked)
+          late_acks++;
+        acked |= reg_ack;
+      end
+      reg_req = 1'b0;
+      reg_outstanding = 1'b0;
+      #(reg_rst_length);
+      reg_rst_n = 1'b1;
+      repeat (4) @(posedge reg_clk);
+    end
+    if (late_acks == 0)
+      fail("no reg_ack rose at the reg_clk edges before a register-port reset took effect");
+
     reg_check(ID);
     check_status(8'h02);
   endtask
@@ -2645,6 +2719,40 @@ module afs_tb;
     wait_quiet();
     check_results();
     check_status();
+
+    // frame ends while the tracker runs on the previous trailer
+    for (int i = 0; i < 2; i++)
+      trailer_before_end(i == 0 ? 5 : 10);
+    frame_and_blank();
+    wait_quiet();
+    check_results();
+    check_status();
+  endtask
+
+  // The trailer of one frame is held on the port and taken about lead cycles before the next frame's
+  // end event, whose grid ends on the pix_eof beat. The tracker counts as busy for 14 cycles after a
+  // trailer, so that frame must be dropped.
+  task automatic trailer_before_end(int lead);
+    int mark;
+    stat_mode = 3;
+    reset_plan();
+    plan_beats = 64;
+    plan_lines = 20;
+    frame_and_blank();
+    if (!(stat_valid && stat_last))
+      fail("bench: no trailer held on the port");
+    mark = frames_started;
+    plan_drop = 1'b1;
+    fork
+      send_frame();
+      begin
+        at_eof(mark, 19 - lead);
+        stat_mode = 0;
+      end
+    join
+    plan_drop = 1'b0;
+    idle(300);
+    wait_quiet();
   endtask
 
   // main
