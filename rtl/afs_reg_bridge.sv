@@ -79,6 +79,15 @@ module afs_reg_bridge (
     .q   (request_seen)
   );
 
+  // read data
+  // The response has no reset. A register-port reset reaches this side first, and the reg_clk side
+  // can still load the response in the two edges before the reset takes effect there.
+  always_ff @(posedge clk) begin
+    if (!bridge_core_rst && !core_rst && state_q == STROBE) begin
+      response_q <= access_write ? '0 : access_rdata;
+    end
+  end
+
   // core side
   // A core reset in the strobe cycle sends the access back to IDLE. It is carried out again once
   // the reset ends and acknowledged against the state after reset.
@@ -90,7 +99,6 @@ module afs_reg_bridge (
       access_word <= '0;
       access_wdata <= '0;
       acknowledge_q <= 1'b0;
-      response_q <= '0;
     end else begin
       access <= 1'b0;
       case (state_q)
@@ -108,7 +116,6 @@ module afs_reg_bridge (
           if (core_rst) begin
             state_q <= IDLE;
           end else begin
-            response_q <= access_write ? '0 : access_rdata;
             acknowledge_q <= 1'b1;
             state_q <= DONE;
           end
