@@ -133,4 +133,5 @@ check-layout:
 check-slvt: SLVT_FILES = $(BUILD_DIR)/afs_tile/afs_tile_final.def $(BUILD_DIR)/afs_top/afs_top_final.def
 check-scan: SCAN_NETLISTS = $(top_results)/6_final.v $(tile_results)/6_final.v
 check-scan: SCAN_CHAIN_LISTS = afs_tile=$(tile_results)/scan_chains.txt afs_top=$(top_reports)/scan_chains.txt
-check-reset-x: RESET_X_FILES = $(top_results)/6_final.v $(tile_results)/6_final.v $(NETLIST_CELL_MODELS) $(SRAM_MODEL)
+check-reset-x: RESET_X_FILES = rtl/afs_pkg.sv $(top_results)/6_final.v $(tile_results)/6_final.v $(NETLIST_CELL_MODELS) $(SRAM_MODEL)
+check-reset-x: $(NETLIST_CELL_MODELS)
