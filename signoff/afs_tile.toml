@@ -6,12 +6,83 @@ synth = "build/afs_tile/synth/afs_tile.v"
 def = "build/afs_tile/afs_tile_final.def"
 gds = "build/afs_tile/orfs/results/asap7/afs_tile/base/6_final.gds"
 
-# The SoC's bumps are 50 um apart on each rail, with the ground bumps halfway between the supply
-# bumps. The tile's M6 straps are its supply pins, so each bump that falls on the tile feeds one
-# strap of its rail.
+# The top's M7 straps feed the tile where they cross its M6 straps, so the drop is measured from
+# those crossings (the west column's, which reads highest), and the drop from the bumps to M7 is
+# counted at the top within its own 2%.
 [power]
-sources.VDD = [["M6", 9.35, 22.214], ["M6", 59.35, 22.214]]
-sources.VSS = [["M6", 34.35, 16.43], ["M6", 84.35, 16.43]]
+# written by scripts/tile_supply_sources.py build/afs_tile/views/afs_tile.lef --tile-x 23.328 --mesh-power-x 9.1
+sources.VDD = [
+  ["M6", 7.372, 11.414],
+  ["M6", 18.172, 11.414],
+  ["M6", 28.972, 11.414],
+  ["M6", 39.772, 11.414],
+  ["M6", 50.572, 11.414],
+  ["M6", 61.372, 11.414],
+  ["M6", 72.172, 11.414],
+  ["M6", 82.972, 11.414],
+  ["M6", 7.372, 16.814],
+  ["M6", 18.172, 16.814],
+  ["M6", 28.972, 16.814],
+  ["M6", 39.772, 16.814],
+  ["M6", 50.572, 16.814],
+  ["M6", 61.372, 16.814],
+  ["M6", 72.172, 16.814],
+  ["M6", 82.972, 16.814],
+  ["M6", 7.372, 22.214],
+  ["M6", 18.172, 22.214],
+  ["M6", 28.972, 22.214],
+  ["M6", 39.772, 22.214],
+  ["M6", 50.572, 22.214],
+  ["M6", 61.372, 22.214],
+  ["M6", 72.172, 22.214],
+  ["M6", 82.972, 22.214],
+  ["M6", 7.372, 27.614],
+  ["M6", 18.172, 27.614],
+  ["M6", 28.972, 27.614],
+  ["M6", 39.772, 27.614],
+  ["M6", 50.572, 27.614],
+  ["M6", 61.372, 27.614],
+  ["M6", 72.172, 27.614],
+  ["M6", 82.972, 27.614],
+]
+sources.VSS = [
+  ["M6", 1.972, 11.03],
+  ["M6", 12.772, 11.03],
+  ["M6", 23.572, 11.03],
+  ["M6", 34.372, 11.03],
+  ["M6", 45.172, 11.03],
+  ["M6", 55.972, 11.03],
+  ["M6", 66.772, 11.03],
+  ["M6", 77.572, 11.03],
+  ["M6", 88.372, 11.03],
+  ["M6", 1.972, 16.43],
+  ["M6", 12.772, 16.43],
+  ["M6", 23.572, 16.43],
+  ["M6", 34.372, 16.43],
+  ["M6", 45.172, 16.43],
+  ["M6", 55.972, 16.43],
+  ["M6", 66.772, 16.43],
+  ["M6", 77.572, 16.43],
+  ["M6", 88.372, 16.43],
+  ["M6", 1.972, 21.83],
+  ["M6", 12.772, 21.83],
+  ["M6", 23.572, 21.83],
+  ["M6", 34.372, 21.83],
+  ["M6", 45.172, 21.83],
+  ["M6", 55.972, 21.83],
+  ["M6", 66.772, 21.83],
+  ["M6", 77.572, 21.83],
+  ["M6", 88.372, 21.83],
+  ["M6", 1.972, 27.23],
+  ["M6", 12.772, 27.23],
+  ["M6", 23.572, 27.23],
+  ["M6", 34.372, 27.23],
+  ["M6", 45.172, 27.23],
+  ["M6", 55.972, 27.23],
+  ["M6", 66.772, 27.23],
+  ["M6", 77.572, 27.23],
+  ["M6", 88.372, 27.23],
+]
 
 [[mode]]
 name = "func"

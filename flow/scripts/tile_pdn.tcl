@@ -21,7 +21,9 @@ set strap_count [expr {int(($core_top - $core_bottom - $strap_offset - $strap_pa
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+# The top's M7 straps feed the M6 straps only every 10.8 um, and M6 covers only two thirds
+# of the die, so the wide M5 straps carry most of the spread to the cells.
+add_pdn_stripe -grid tile -layer M5 -width 0.312 -spacing 1.038 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $strap_offset -number_of_straps $strap_count
 add_pdn_connect -grid tile -layers {M1 M2}
