@@ -3,8 +3,10 @@ Merula-AFS design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it and recomputing its budgets. Cases R1 to R8 and m1 to m5 come from that review. Cases S1 to
-S5 come from a second review of the fixed plan. The fixes are part of Merula-AFS specification and
-Merula-AFS interface. A case is covered by a testbench run (``+test=NAME``) or by a layout check.
+S5 come from a second review of the fixed plan. Cases F1 to F4 were found later, by sign-off runs and
+testbench runs on the built design. The fixes are part of Merula-AFS specification and Merula-AFS
+interface. A case is covered by a testbench run (``+test=NAME``), by a layout check or by a check of
+the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +114,7 @@ Merula-AFS interface. A case is covered by a testbench run (``+test=NAME``) or b
    * - m5
      - minor
      - Heights of 40, 10 and 2 um are not whole 0.27 um rows, so mirrored tiles fall off the track grid.
-     - Each height is a whole number of rows (157, 37 and 8).
+     - Each height is a whole number of rows (117, 37 and 8).
      - floorplan check in CI
    * - S1
      - serious
@@ -153,3 +155,33 @@ Merula-AFS interface. A case is covered by a testbench run (``+test=NAME``) or b
      - The frame is not measured. It still performs the settings copy at its end and sends a header
        and a trailer with the not-measured flag and no records. The tracker never runs for it.
      - ``test=commit`` (unmeasured frame while the loader is busy)
+   * - F1
+     - serious
+     - Synthesis merged the written test-mode reset multiplexer into the reset fan-out, so holding
+       ``test_mode`` at 0 did not cut ``rst_n`` off the logic. In mode ``func`` the pin reached 6,290
+       endpoints, which fell under its delay bound.
+     - Each bypass is one AO22 kit cell behind the wrapper ``afs_reset_mux``, which case analysis cuts.
+       ``rst_n`` and ``reg_rst_n`` then reach only the first stages of the synchronizers.
+     - ``constrained`` check of the sign-off timing, ``test=resets`` (test-mode reset at the first
+       ``clk`` edge)
+   * - F2
+     - serious
+     - A register-port reset reaches the core side of the bridge first, while the ``reg_clk`` side
+       still runs for two ``reg_clk`` edges and can raise ``reg_ack``. The read response was cleared
+       by the reset before that late acknowledge, which then carried 0 in place of the data read.
+     - The read response has no reset and is loaded only by an access.
+     - ``test=reset_cycles``, which checks that the acknowledge rises at those edges but does not yet
+       check the data that it carries
+   * - F3
+     - serious
+     - The tile's static drop read 4.2% against its 1.0% share, measured with one source at each bump
+       (50 um apart on each rail) on its M6 straps, so that each rail was fed at two points.
+     - The tile is fed where the top's M7 straps cross its M6 straps, every 10.8 um, as the top is
+       built, and its M5 straps are widened to 0.312 um, one per rail every 2.7 um.
+     - ``ir`` check of the tile's sign-off run
+   * - F4
+     - serious
+     - In mode ``shift`` ``reg_rst_n`` passes the reset bypass to the core side of the register bridge,
+       where hold missed by 377 ps. The flow repaired the functional mode alone and never saw it.
+     - The flow loads both modes after the clock tree, so every repair sees both.
+     - ``slack`` check of the top's sign-off run (both modes, every corner)

@@ -11,34 +11,63 @@ floorplan and pin sides in Merula-AFS specification.
 Views
 -----
 
+Each view is built per level by a make target, for example ``make afs_top-gds`` or
+``make afs_tile-views``. A target builds whatever it depends on, from synthesis onward.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 12 30 26 14 18
 
    * - View
      - ``afs_top``
      - ``afs_tile``
+     - Target
+     - File
    * - GDS
      - merged layout, tiles and SRAMs included
      - layout
+     - ``<level>-gds``
+     - ``6_final.gds``
+   * - DEF
+     - routed layout
+     - routed layout
+     - ``<level>-final-def``
+     - ``<level>_final.def``
    * - LEF
-     - abstract with pins and blockages on M1 to M9
-     - abstract, M1 to M6
+     - abstract with pins and blockages
+     - abstract on M1 to M6, with M6 below y = 10.53 um left open
+     - ``<level>-views``
+     - ``<level>.lef``
    * - Liberty
-     - slow and fast corner, both modes
-     - slow and fast corner, both modes
+     - slow and fast corner, functional clock
+     - slow, typical and fast corner, functional clock
+     - ``<level>-views``
+     - ``<level>_<corner>.lib``
    * - netlist
      - Verilog, tiles as instances
      - Verilog
+     - ``<level>-finish``
+     - ``6_final.v``
    * - SPEF
-     - slow and fast corner
-     - slow and fast corner
+     - extracted from the routed layout
+     - extracted from the routed layout
+     - ``<level>-finish``
+     - ``6_final.spef``
    * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+     - ``func`` and ``shift``, one file each
+     - one file, mode chosen by ``TIMING_MODE``
+     -
+     - ``constraints/``
 
-The Makefile builds these views from a clean checkout. The SRAM views come from the ASAP7 platform. Its
-Liberty is typical-only, so the SRAM timing arcs in the delivered Liberty are estimates.
+The DEF is written to ``build/<level>``, the abstract and timing views to ``build/<level>/views`` and
+the other results to the stock flow's results folder of the level. The Liberty views are written
+from the routed database and its extracted parasitics, without derates, so the level that reads them
+applies its own. ``make signoff`` builds every view of the tile and every view of the top but its
+abstract and timing views, which come from ``make afs_top-views``. The tool that runs each step is
+given in Tools, section Steps.
+
+The SRAM views come from the ASAP7 platform. Its Liberty is typical-only, so the SRAM timing arcs in
+the delivered Liberty are estimates.
 
 
 Clocks
@@ -132,7 +161,7 @@ Scan
 
 The block is full scan, with ``scan_en`` as the shift enable and ``test_mode`` bypassing the reset
 synchronizers. Both clocks shift at 10 ns. The SRAMs are disabled during shift, so the chip's memory
-test reaches them by its own path. Chain lengths are given in the scan report of each level's build.
+test reaches them by its own path.
 
 .. list-table::
    :header-rows: 1
@@ -151,16 +180,35 @@ test reaches them by its own path. Chain lengths are given in the scan report of
      - ``reg_clk``
      - the ``reg_clk`` side of the register bridge
 
-The reset synchronizer flops are on no chain.
+The reset synchronizer flops are on no chain. The layout flow stitches the chains and writes each
+level's chain list, one line per scan flop with its chain number and instance name, in shift order.
+The tile's list is ``scan_chains.txt`` in the flow's results folder of ``afs_tile``, and the top's,
+with chains 16 to 19, is ``scan_chains.txt`` in the flow's reports folder of ``afs_top``.
 
 
 Power
 -----
 
 ``afs_top`` has one supply and one ground. Its power grid is a mesh on M8 and M9, and the chip
-connects to it there. The static IR drop inside the block was analysed with the SoC's bumps every
-50 um on each rail and 3 mW for each SRAM, and the block holds 3% of the supply in all between its two
-levels. A chip grid with sparser bumps must leave that share to the block.
+connects to it there. The static IR drop inside the block is held to 3% of the supply on each rail,
+split between the two levels, whose drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Level
+     - Share
+     - Sources of the analysis
+   * - ``afs_tile``
+     - 1.0%
+     - the tile's M6 supply straps where the top's M7 straps cross them, every 10.8 um along each
+       strap
+   * - ``afs_top``
+     - 2.0%
+     - the SoC's bumps, 50 um apart on each rail, down to the tile supply pins and the top's own cells
+
+Each SRAM is taken at 3 mW. A chip grid with sparser bumps must leave the block its 3%.
 
 
 Programming

@@ -827,7 +827,7 @@ the pixel port at that edge is ignored. A packet cut by a core reset has no trai
    * - ``reg_rdata``
      - valid while ``reg_ack`` is high
      - valid while ``reg_ack`` is high
-     - not specified while ``reg_ack`` is low
+     - valid while ``reg_ack`` is high, not specified while it is low
 
 After a core reset the first frame is not measured if its ``pix_sof`` comes while the loader is still
 busy. A register access performed after a core reset sees the reset values. This includes an access
@@ -835,12 +835,18 @@ that the reset caught in the cycle in which the core side performed it, because 
 cancelled and performed again after the reset (Merula-AFS specification, section What each reset
 does).
 
-``reg_ack`` can still rise at the ``reg_clk`` edges before a register-port reset takes effect, and the
-access it acknowledges is complete. A request that the core side performed before ``reg_rst_n`` took
-effect stays performed. If the master
-still holds ``reg_req`` at the first normal ``reg_clk`` edge after the release, the engine takes it as
-a new request and performs it again, so an access in flight at a register-port reset is performed once
-or twice. A request raised in the first cycle after the release is performed exactly once.
+``reg_ack`` can still rise at the two ``reg_clk`` edges before a register-port reset takes effect, and
+the access it acknowledges is complete. For a read, ``reg_rdata`` then holds the data read, because the
+bridge's read response has no reset and is loaded only by an access. A request that the core side
+performed before ``reg_rst_n`` took effect stays performed. If the master still holds ``reg_req`` at
+the first normal ``reg_clk`` edge after the release, the engine takes it as a new request and performs
+it again, so an access in flight at a register-port reset is performed once or twice. A request raised
+in the first cycle after the release is performed exactly once.
+
+In test mode (``test_mode`` at 1 and ``scan_en`` at 0) the resets bypass their synchronizers. The core
+takes its reset at the first ``clk`` edge after ``rst_n`` falls and runs normally from the first
+``clk`` edge after it rises, and ``reg_rst_n`` acts on both sides of the bridge at the first edge of
+each clock in the same way.
 
 
 Ports of afs_tile

@@ -579,9 +579,15 @@ that passes both the assertion and the release through two flops of the receivin
      - ``reg_clk``
      - ``reg_clk`` side of the register bridge
 
-In test mode a multiplexer after the last synchronizer stage selects the inverted pin instead. The
-synchronizer flops are kept off the scan chains. The tiles receive ``tile_rst``, registered in the
+The synchronizer flops are kept off the scan chains. The tiles receive ``tile_rst``, registered in the
 broadcast stage, and register it again as ``rst_q`` ahead of their clock gate.
+
+In test mode the inverted pin replaces the synchronizer output of each internal reset. Each of the
+three bypasses is one AO22 kit cell behind the wrapper ``afs_reset_mux``, because synthesis merged a
+written multiplexer into the reset fan-out, where case analysis on ``test_mode`` no longer cut the pin
+off the logic. With ``test_mode`` at 1 and ``scan_en`` at 0, the core reset follows ``rst_n`` at the
+first ``clk`` edge after the pin changes, and the bridge resets follow ``reg_rst_n`` at the first edge
+of their clocks.
 
 What each reset does
 ~~~~~~~~~~~~~~~~~~~~
@@ -595,9 +601,13 @@ during the reset waits until the reset ends. If the reset arrives in the cycle i
 performs an access, the access is cancelled and performed again after the reset. Each request is
 therefore carried out exactly once, either before the reset or on the state after it.
 
-A register-port reset alone clears both sides of the bridge. The core state, the registers and the
-frames in progress are not touched. An access that the core side has already performed stays done,
-and the core side does not see a request that the master did not make.
+A register-port reset alone clears both sides of the bridge, except its read response, which has no
+reset and is loaded only by an access. The core state, the registers and the frames in progress are
+not touched. An access that the core side has already performed stays done, and the core side does
+not see a request that the master did not make. Because ``clk`` is the faster clock, the core side
+takes the reset first, while the ``reg_clk`` side still runs normally at the two ``reg_clk`` edges
+before the reset takes effect there. An acknowledge that rises at one of those edges carries the
+data read, because the response is not cleared.
 
 Both resets together do both of these. The bridge comes out of reset with no request pending and the
 core runs its loader once.
@@ -660,9 +670,9 @@ Floorplan
 Tile
 ~~~~
 
-The tile is logic only, with a 3:1 core that holds standard cells on 58% of its area in the routed
-layout. The first placed run at 19 taps fixed the outline, sized from its placed cell area, which
-already includes scan.
+The tile is logic only, with a 3:1 core. The first placed run at 19 taps fixed the outline from its
+placed cell area, which already includes scan. The routed tile holds standard cells on 57.9% of its
+core.
 
 .. list-table::
    :header-rows: 1
@@ -674,16 +684,16 @@ already includes scan.
      - 1,600 um2
    * - with clock tree and repair (+8%)
      - 1,730 um2
-   * - core area at 58%
-     - 2,980 um2
-   * - core height, rounded up to whole rows
-     - 117 rows of 0.27 um, 31.59 um
+   * - core area at the placement density of 62%
+     - 2,790 um2
+   * - core height (square root of a third of the area, rounded up to whole rows)
+     - 113 rows of 0.27 um, 30.51 um
    * - core width (3 x height)
-     - 94.77 um, 1,755 sites of 0.054 um
+     - 91.53 um, 1,695 sites of 0.054 um
    * - core origin in the die
      - (1.08, 0.54) um, 20 sites and 2 rows
    * - die
-     - 96.93 x 32.67 um, 1,795 sites by 121 rows
+     - 93.69 x 31.59 um, 1,735 sites by 117 rows
 
 All pins are on the long south edge. The beat, control and configuration inputs lie toward the west
 end and the lane sum pins toward the east end, so a lane sum crosses one tile pitch from ``sum_out`` of
@@ -696,17 +706,24 @@ lane-sum stage (``acc_``, ``held_``, ``sum_out_``). Within a column the register
 the LSB (south) to the MSB (north). These regions are the slice plan. The flow applies it and the
 slice script checks the datapath registers of the routed tile against it.
 
-The tile routes on M1 to M6. The third of M6 nearest the pin edge (10.89 um, about 170 horizontal
-tracks at the 0.064 um pitch) holds no tile metal and is left to the top, which runs about 120
-west-to-east signals over each tile (the beat and its flags and the lane sum). The tile's M6 power
-straps lie in the other two thirds, and its power pins are on M6.
+The tile routes on M1 to M6. M6 holds no tile metal below y = 10.53 um, the third of the die nearest
+the pin edge (about 164 horizontal tracks at the 0.064 um pitch). That band is left to the top, which
+runs about 120 west-to-east signals over each tile (the beat and its flags and the lane sum).
+
+The tile's supply straps on M6 lie in the northern two thirds and are its power pins. They are four
+VSS and VDD pairs of 0.288 um straps, 0.096 um apart, one pair every 5.4 um with the lowest VSS strap
+at y = 11.03 um. M5 straps of 0.312 um, one per rail every 2.7 um, run the full height of the core and
+carry the supply from the M6 straps down to the M2 rails, over the southern third as well. M1 and M2
+follow the cell rows.
 
 Top
 ~~~
 
-The array is placed with rows 0 and 2 mirrored about the x axis, so rows 0 and 1 face one pin channel
-and rows 2 and 3 face another, and each row's free third of M6 lies next to its channel. Each height
-is a whole number of rows, and the macros are placed on the placement grid, mirrored copies included.
+The array is placed with rows 0 and 2 mirrored about the x axis (orientation MX), so rows 0 and 1
+face pin channel A and rows 2 and 3 face pin channel B, and each row's free third of M6 lies next to
+its channel. Every height is a whole number of rows. A tile's x lies on the 0.432 um grid that the
+sites share with the M5 tracks, so the tile pins meet the top's tracks. An SRAM's y lies on the
+2.16 um grid that the rows share with the M4 tracks, which its pins use.
 
 .. list-table::
    :header-rows: 1
@@ -719,51 +736,111 @@ is a whole number of rows, and the macros are placed on the placement grid, mirr
      - 10
      - 2.70 um
    * - row 0 (band 0, mirrored)
-     - 121
-     - 32.67 um
+     - 117
+     - 31.59 um
    * - pin channel A
      - 37
      - 9.99 um
    * - row 1 (band 1)
-     - 121
-     - 32.67 um
+     - 117
+     - 31.59 um
    * - gap between row pairs
      - 8
      - 2.16 um
    * - row 2 (band 2, mirrored)
-     - 121
-     - 32.67 um
+     - 117
+     - 31.59 um
    * - pin channel B
      - 37
      - 9.99 um
    * - row 3 (band 3)
-     - 121
-     - 32.67 um
+     - 117
+     - 31.59 um
    * - north strip
-     - the rest of the core, at least 56
-     - at least 15 um
+     - 148
+     - 39.96 um
    * - core margin
      - 10
      - 2.70 um
+   * - die
+     - 718
+     - 193.86 um
 
-The array itself is 566 rows (152.82 um) high. The four SRAMs (16.72 by 42 um each) are stacked in a
-column against the east edge of the core, with about 14.5 um of gaps between them for pins, so the
-column is about 183 um high. It is taller than the array and sets the core height, and the north
-strip takes what is left above the array.
+The array is 550 rows (148.50 um) high, but the SRAM column sets the core height. The four SRAMs
+(16.72 by 42 um each) are stacked against the east edge of the core in orientation R0, so that their
+pins face west toward the record units. Each SRAM stands at the foot of its band row, or higher where
+the SRAM below is in the way. At least 8 um is kept free above SRAM 0 for the statistics pins, 0.5 um
+above SRAM 1 and 6 um above SRAM 2 for the lens and scan outputs, each rounded up to the 2.16 um grid.
 
-From west to east the die holds a core margin of 50 sites (2.7 um), a west strip of 380 sites
-(20.52 um), the four tile columns, an east strip of at least 20 um, the SRAM column and a core margin
-of 2.7 um. Each tile column starts on the 0.432 um grid shared by the sites and the M5 tracks of the
-tile pins. The smallest pitch on that grid with at least 40 sites (2.16 um) between columns is
-99.36 um, which leaves gaps of 45 sites (2.43 um) and makes the array 395.01 um wide. The die size
-follows from these rules and is fixed by the first placed top run.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - SRAM
+     - Foot (y)
+     - Top (y)
+     - Gap above
+   * - 0
+     - 4.32 um
+     - 46.32 um
+     - 9.84 um
+   * - 1
+     - 56.16 um
+     - 98.16 um
+     - 1.20 um
+   * - 2
+     - 99.36 um
+     - 141.36 um
+     - 7.68 um
+   * - 3
+     - 149.04 um
+     - 191.04 um
+     - 0.12 um to the core edge
+
+SRAM 0 stands at 4.32 um, the first grid point above the core edge at 2.70 um. The column ends at
+191.04 um, so the core needs 188.34 um above its edge, which rounds up to 698 rows (188.46 um) and
+gives the die 718 rows (193.86 um). The north strip takes the 148 rows left above the array.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Region (west to east)
+     - Sites
+     - Width
+   * - core margin
+     - 50
+     - 2.70 um
+   * - west strip (380 sites, rounded up to the 0.432 um grid)
+     - 382
+     - 20.628 um
+   * - four tile columns with three gaps
+     - 7,063
+     - 381.402 um
+   * - east strip
+     - 751
+     - 40.554 um
+   * - SRAM column (16.72 um on whole sites)
+     - 310
+     - 16.74 um
+   * - core margin
+     - 50
+     - 2.70 um
+   * - die
+     - 8,606
+     - 464.724 um
+
+The column pitch is the tile width and at least 40 sites (2.16 um), rounded up to the 0.432 um grid.
+93.69 + 2.16 = 95.85 um rounds up to 95.904 um, which leaves gaps of 41 sites (2.214 um) between
+columns. Column 0 starts at x = 23.328 um and column 3 ends at 404.73 um. The east strip, which holds
+the record units, the readout and the tracker, must be at least 20 um wide and is 40.554 um. The north
+strip must be at least 15 um high. The core is 8,506 sites by 698 rows (459.324 x 188.46 um) with its
+origin at (2.70, 2.70) um.
 
 The gaps between columns and between the row pairs hold no standard cells, because rows that short get
 no tap cells. The west strip holds the pixel and phase-detect inputs, the span controller and the
-broadcast registers, one copy per pin channel. The east strip holds the record units, the readout and
-the tracker. The SRAMs stand in orientation R0, so that their pins face west toward the record units.
-Each SRAM stands at the foot of its band row, or higher where the SRAM below is in the way. The gap
-above SRAM 0 takes the statistics pins and the gap above SRAM 2 the lens and scan outputs. The north
+broadcast registers, one copy per pin channel. The pixel input and broadcast registers are kept there
+by a placement region. The east strip holds the record units, the readout and the tracker. The north
 strip holds the register bridge and the register file.
 
 .. list-table::
@@ -773,27 +850,53 @@ strip holds the register bridge and the register file.
    * - Die edge
      - Pins
    * - west
-     - ``clk``, ``rst_n``, ``pix_*``, ``pd_*``, ``scan_en``, ``test_mode``, ``scan_in[18:0]``
+     - ``clk``, ``rst_n``, ``pix_*``, ``pd_*``, ``scan_en``, ``test_mode`` and ``scan_in[18:0]``, over
+       the height of the array (y = 2.70 to 151.20 um)
    * - east
-     - ``stat_*``, ``lens_*``, ``scan_out[18:0]``, between the SRAMs
+     - ``stat_*`` in the gap above SRAM 0 (y = 46.32 to 56.16 um), and ``lens_*`` and
+       ``scan_out[18:0]`` in the gap above SRAM 2 (y = 141.36 to 149.04 um)
    * - north
-     - ``reg_*``, ``irq``, ``scan_in[19]``, ``scan_out[19]``
+     - ``reg_*`` (``reg_clk`` and ``reg_rst_n`` included), ``irq``, ``scan_in[19]`` and
+       ``scan_out[19]``, between the west edges of columns 1 and 3 (x = 119.232 to 311.04 um)
    * - south
      - none
 
 The broadcast and the lane sums run west to east in the pin channels and over the tiles' free third of
 M6. North-south buses (configuration, enables, reset and scan) use M7 over the array. The top routes
-signals on M1 to M7. The clock enters on the west edge, and its tree treats each tile clock pin as a
+signals on M2 to M7. The clock enters on the west edge, and its tree treats each tile clock pin as a
 sink with the tile's own insertion delay, so the top registers that talk to the tiles are balanced
 against the tile registers.
 
 Power
 ~~~~~
 
-The top's power is a mesh on M8 and M9, fed by the SoC's bumps every 50 um on each rail. It reaches
-the tiles' M6 pins through M7 and the SRAMs' M4 pins through M5 straps over each SRAM. The static IR
-drop is held to 3% of the supply per rail. The limit is shared between the levels as given under
-Budgets, because their drops add. Each SRAM is taken at 3 mW.
+The top's supply is a mesh of M8 and M9 straps of 1.6 um, one per rail every 24 um, fed by the SoC's
+bumps 50 um apart on each rail. M7 straps of 0.544 um, one per rail every 10.8 um, run over the whole
+die and cross the tiles' M6 supply straps, which they feed through vias at every crossing. In the
+strips, M6 strap pairs of 0.288 um lie in each pin channel, in the gap between the row pairs and in
+the north strip, so the free third of M6 over each tile stays clear, and M5 straps of 0.12 um every
+10.8 um reach the M2 rails. Over each SRAM, M5 straps of 0.12 um every 2.16 um and M6 straps of
+0.288 um every 5.4 um carry the supply from M7 to the SRAM's M4 pins. Each SRAM is taken at 3 mW.
+
+The static IR drop is held to 3% of the supply on each rail. The drops of the two levels add, so the
+limit is split between them, and each level measures its own share from where the supply enters it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Level
+     - Share
+     - Measured
+   * - ``afs_tile``
+     - 1.0%
+     - from its M6 supply straps as the top feeds them, at the crossings with the M7 straps every
+       10.8 um along each M6 strap, to its cells
+   * - ``afs_top``
+     - 2.0%
+     - from the bumps, 50 um apart on each rail, to the tile supply pins and to its own cells
+
+The two shares add to at most 3%.
 
 
 Budgets
@@ -811,7 +914,7 @@ Budgets
      - one cycle from the broadcast register to the farthest tile input, about 320 um of wire (at
        most 500 um)
    * - lane sum
-     - one column pitch (99.36 um) of wire and a 44-bit add in one cycle
+     - one column pitch (95.904 um) of wire and a 44-bit add in one cycle
    * - SRAM read (estimate)
      - 240 ps clock to output and 55 ps setup, and a 45-bit saturating add, in one cycle
    * - latency
@@ -821,7 +924,7 @@ Budgets
    * - SLVT
      - at most 32% of the cells of each level, LVT and RVT first
    * - static IR drop
-     - 1.0% in the tile, 2.0% in the top
+     - 1.0% in the tile and 2.0% in the top, 3% in all (section Power)
    * - channels
      - at most 10 um between tiles
 
