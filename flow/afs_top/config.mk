@@ -32,6 +32,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(SRAM_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/afs_tile_typical.lib $(SRAM_LIB)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/stage_timing.tcl
 
 # floorplan
