@@ -1,0 +1,101 @@
+Runs
+====
+
+Each row is one run of a level's layout that decided something. WNS and hold are the worst setup and
+hold slack of the sign-off timing with extracted parasitics over every mode and corner, or of the
+flow's final report where no sign-off timing was run. Overflow is the global router's final count of
+gcell edges over capacity, DRC counts the router's violations and the deck's markers beyond those
+that stock blocks show, and area is the placed cell area without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 9 9 9 9 7 9
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``afs_tile`` trial, 15 taps (record: trial placement)
+     - placed
+     - -30
+     - -274
+     -
+     -
+     -
+     -
+   * - ``afs_tile``, 19 taps, final outline (record: trial placement)
+     - placed
+     - +29.4
+     - 0
+     - +1.8
+     -
+     -
+     - 1,577
+   * - ``afs_top`` trial on the tile's views (record: trial placement)
+     - placed, repaired
+     - +59.1
+     - 0
+     - +17.5
+     -
+     -
+     - 4,414
+   * - ``afs_tile`` first sign-off (``build/signoff/afs_tile``)
+     - routed, GDS, whole sign-off
+     - +30.4
+     - 0
+     - +7.6
+     - 13
+     - 0
+     - 1,604
+   * - ``afs_tile`` second sign-off (``build/signoff/afs_tile.final``)
+     - routed, GDS, sign-off stopped before bench, gatesim, mutants and drc
+     - +30.4
+     - 0
+     - +7.6
+     - 13
+     - 0
+     - 1,604
+   * - ``afs_top`` placement (``build/afs_top``, ideal clocks)
+     - placed, before and after the flow's placement repair
+     - +31.4 / +45.7
+     - 0
+     - +23.5
+     - n/a
+     - n/a
+     - 4,310
+   * - ``afs_top`` first route (``build/signoff/afs_top``)
+     - routed, GDS, sign-off without the testbench group and drc
+     - +31.8
+     - 0
+     - -377.0
+     - 0
+     - 0
+     - 4,663
+   * - ``afs_top`` second route (``build/signoff/afs_top``)
+     - routed, GDS, sign-off without the testbench group, power and drop
+     - +55.9
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 4,711
+   * - ``afs_top`` third route, new tile views (``build/signoff/afs_top``)
+     - routed, GDS, sign-off of slack, clocks, electrical, routing and macros
+     - +25.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - n/a
+   * - ``afs_tile`` wide M5 straps (``build/signoff/afs_tile.ir3``)
+     - routed, GDS, sign-off without drc, gatesim, coverage and mutants
+     - +26.8
+     - 0
+     - +6.4
+     - 44
+     - 0
+     - 1,605

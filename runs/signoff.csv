@@ -1,0 +1,16 @@
+name,figure,value
+afs_tile,bench_blank_work_cycles,89
+afs_tile,bench_cycles,20958
+afs_tile,bench_pixels_per_kilocycle,4000
+afs_tile,cell_area_um2,1604.73
+afs_tile,core_area_um2,2792.58
+afs_tile,die_area_um2,2959.67
+afs_tile,excepted_endpoints,0
+afs_tile,exceptions,2
+afs_tile,hold_slack_ns,0.006386
+afs_tile,period_ns,0.909
+afs_tile,power_mw,4.92686
+afs_tile,setup_slack_ns,0.026838
+afs_tile,synth_cells,9867
+afs_tile,timed_endpoints,7332
+afs_tile,wire_length_um,53795.3
