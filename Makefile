@@ -34,8 +34,9 @@ cases:
 bench:
 	$(SIGNOFF) run signoff/afs_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
+# coverage is held since the RTL freeze
 mutants:
-	$(SIGNOFF) run signoff/afs_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+	$(SIGNOFF) run signoff/afs_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/mutants
 
 # constraints before routing
 early-tile: ci-tile-place
