@@ -99,3 +99,11 @@ that stock blocks show, and area is the placed cell area without fill and taps.
      - 44
      - 0
      - 1,605
+   * - ``afs_top`` third route, final sign-off run (``build/signoff/afs_top.final``)
+     - routed, GDS, sign-off without drc, gatesim, coverage, mutants and levels; ir fails
+     - +25.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 4,865

@@ -1,0 +1,40 @@
+afs_top sign-off on the final tile
+==================================
+
+The top was routed again on the tile views and GDS of the widened M5 grid, from a netlist
+synthesized after the register bridge's read-response change. The sign-off command then judged it in
+one run without drc, gate-level simulation, coverage, mutants and levels, which were left out for
+time (``build/signoff/afs_top.final``). Twenty-three checks passed and ``ir`` failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - worst setup slack, every mode and corner
+     - +25.7 ps
+   * - worst hold slack
+     - +7.0 ps
+   * - clock skew, clock slew at TT
+     - 28.6 ps, 45.2 ps
+   * - placed cells of the top's own, utilization
+     - 37,574, 63.7% (cells, taps and macros)
+   * - power at the typical corner, workload run
+     - 36.3 mW, of which the macros 24.4 mW
+   * - static drop
+     - 5.11% on VDD, 7.35% on VSS (limit 2.0%)
+
+The drop fails at the SRAM column::
+
+    fail drop/VDD: 5.1079 % (at most 2), 35.8 mV at u_sram_b0.u_memory (453.644, 25.488)
+    fail drop/VSS: 7.3541 % (at most 2), 51.5 mV at u_sram_b0.u_memory (453.644, 25.104)
+
+Each SRAM takes 3 mW, as the limits give, through the 0.12 um M5 straps over it, and the east edge
+has no ground bump column within 48 um, because the bump columns of each rail are 48 um apart from
+x = 30.7 um. The fix needs wider straps over the SRAMs and a denser grid in the east strip, then a new
+route and run. It is not made yet, and the row ``afs_top:ir`` stands in ``signoff/pending``.
+
+The project's own checks on the same layouts passed: SLVT share 14.6% in the tile and 11.7% in the
+top, utilization of the routed tile 57.9%, pin channels of 9.99 um and gaps of 2.21 and 2.16 um, and
+all 1,585 datapath registers of the tile in their slice regions.

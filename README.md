@@ -1,0 +1,109 @@
+# Merula-AFS
+
+Merula-AFS is the contrast-detection autofocus statistics engine of a camera SoC's ISP. It takes
+the 14-bit luma stream at four pixels a clock, filters it in sixteen tiles (four bands of
+symmetric FIR filters, four pixel lanes each), accumulates energy and an over-threshold count for
+up to 16 by 16 windows into one SRAM per band, and in the vertical blank streams the records to
+the statistics DMA and runs a tracker that fuses the focus value with phase detect into a lens
+position. It is hardened in ASAP7 at 1.1 GHz (909 ps) as the filter tile `afs_tile`, placed
+sixteen times, and the control top `afs_top` with four `fakeram_256x64` SRAMs.
+
+![routed afs_top](doc/images/afs_top.png)
+
+**Status: not signed off.** Both levels are routed to GDS and most sign-off checks pass; the open
+items are listed below and in `signoff/pending`.
+
+## Targets and results
+
+Figures of the tile come from its sign-off runs on the routed tile at commit 0a82940
+(`build/signoff/afs_tile.ir3` for timing, power and drop; `build/signoff/afs_tile.rest` for drc,
+gate-level simulation and coverage). Figures of the top come from its sign-off run on the routed top
+over that tile at commit a1ea3c9 (`build/signoff/afs_top.final`, every check but drc, gate-level
+simulation, coverage, mutants and levels), from flat timing of both levels
+(`make afs_top-flat-timing`), and, for drc, from the previous route (`runs/afs_top_first_route.rst`).
+The testbench figures come from `signoff run signoff/afs_top.toml --only
+lock,design,bench,mutants,coverage` at commit 3afc9a2 (`build/signoff/bench_mutants`). The project's
+own checks (`make check-latency check-slvt check-layout`) ran on the same layouts.
+
+| target | limit | afs_tile | afs_top |
+|---|---|---|---|
+| core clock at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps | setup +26.8 ps, hold +6.4 ps | setup +25.7 ps, hold +7.0 ps; flat timing +5.6 ps setup, +9.5 ps hold |
+| register-port clock, scan shift | 4.0 ns, 10 ns | shift met (+7.30 ns setup) | met in both modes (in the slack figures above) |
+| port budgets, drivers, loads | as the limits give | sdc check passes | sdc check passes |
+| sustained pixel rate | at least 4,000 pixels per kilocycle | | 4,000 (workload run) |
+| readout and tracker in the blank | at most 327,680 cycles | | 89 cycles |
+| latency, last pixel to record written | at most 24 cycles | | 21 (`make check-latency`) |
+| tile shape and utilization | 3:1 at 58% | 93.69 x 31.59 um, 57.9% | |
+| pin sides, M6 third, channels | south; free third; at most 10 um | met (`check_floorplan.py`) | channels 9.99 um, pins by side, met |
+| routing layers | tile M1-M6, top M1-M7, power M8-M9 | met | met |
+| SLVT share | at most 32% | 14.6% | 11.7% |
+| static IR drop | 1.0% tile, 2.0% top | 0.34% VDD, 0.28% VSS | **5.1% VDD, 7.4% VSS: open** |
+| slice plan on the routed tile | every datapath register in its region | 1,585 of 1,585 | |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock (36 of 40 windows); LVS passes | LVS passes; drc 0 beyond stock on the previous route (188 of 940 windows) |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | | lines 99.4%, branches 98.7%; 26 of 30 and 19 of 20 |
+| placed cells (planned) | tile 20,000, top 14,000 | 10,590 | 37,574 of its own (fill and taps aside) |
+| power, typical corner, workload | | 4.93 mW | 36.3 mW with the SRAMs' 3 mW each |
+
+## Open items
+
+- The top's static drop is 5.1% on VDD and 7.4% on VSS against its 2.0%, worst at the SRAM column:
+  each SRAM's 3 mW enters through thin M5 straps, and the nearest ground bumps lie 48 um west of
+  the column. The grid over the SRAMs and the east strip must be rebuilt (`signoff/pending`).
+- No whole sign-off run has judged the final top yet: drc, gate-level simulation and levels were
+  left out of its last run for time, and `levels` needs a whole passing run of the tile on the final
+  tile GDS. The tile passes every check, in several runs on one layout.
+- The lane sum from one tile to the next is the tightest path: +5.6 ps setup in flat timing at the
+  slow corner.
+- The design is about 207,000 placed cells (16 tiles of 10,590 and the top's 37,574) against the
+  planned 334,000. At 19 taps, the largest accepted count, a tile places at about 10,600 cells; the
+  plan's tile estimate was high, and nothing was added to reach it (`runs/trial_placement.rst`).
+- The testbench checks that an acknowledge arrives in the two edges before a register-port reset
+  takes effect, but not yet the data that it carries.
+- Five mutants survive: three that no port shows (a clock-gate enable term, a reset value of an
+  idle span flag, a coring register load while the loader is busy) and two that the specification
+  makes invisible at the ports (the readout fetch flag's reset, the latched phase-detect flag).
+
+## RTL freeze
+
+The RTL is frozen at commit 3afc9a2. From then on an RTL change needs a reason from a report, a
+review or a failing test, and CI holds the testbench's coverage (99.4% of lines and 98.7% of
+branches at freeze). The outlines at freeze are: `afs_tile` 93.69 by 31.59 um with standard cells on
+57.9% of its core, and `afs_top` 464.724 by 193.86 um with cells, taps and macros on 63.7% of its
+core.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), integration notes, design review table |
+| `rtl/` | SystemVerilog RTL, one module per file; `afs_pkg.sv` holds the tap count and widths |
+| `model/` | bit-exact Python model, its tests and the generator of the workload vectors |
+| `tb/` | self-checking top-level testbench (twelve runs) |
+| `tests/` | latency probe, four-state reset run, scan shift bench, test inputs (`tests/cases/`) |
+| `constraints/` | SDC of each level and mode |
+| `flow/` | flow settings of each level and the floorplan, power, scan, clock and repair hooks |
+| `signoff/` | sign-off configuration of each level, the locked limits, `pending` |
+| `designs/` | design descriptions for the sign-off command |
+| `scripts/` | the project's own checks (floorplan and scan targets, slice report, SLVT share, scan chains) |
+| `runs/` | table of runs, run records and the recorded sign-off figures |
+| `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
+
+## Building and testing
+
+The test command is `make ci` (what `.ci/run` calls). It runs the model's tests, the testbench
+with mutants through the sign-off command, the tile through global placement with its flow
+checks and the equivalence proof of the placed netlist, the top through detailed placement on
+views of that tile, the floorplan and scan check of both placed levels, and the early sign-off
+run of each level. It takes about 16 minutes.
+
+`make signoff` rebuilds both levels to GDS, runs the sign-off command on the tile and then on the
+top, and then the project's own checks: latency probe, four-state reset run, SLVT share, scan
+shift through every chain, flat timing across the hierarchy, and the floorplan, scan and slice
+checks of the routed layouts. Single levels and stages are built with `make afs_tile-<stage>` and
+`make afs_top-<stage>` (see `tools/README.rst`). `build/` holds every result and is never
+committed.
+
+The project needs the installed `signoff` command (the sign-off judge of this machine, configured
+in `signoff/`), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Verilator,
+KLayout, Python 3 with pytest, and the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`.
