@@ -10,19 +10,19 @@ sixteen times, and the control top `afs_top` with four `fakeram_256x64` SRAMs.
 
 ![routed afs_top](doc/images/afs_top.png)
 
-**Status: not signed off.** Both levels are routed to GDS and most sign-off checks pass; the open
-items are listed below and in `signoff/pending`.
+**Status: `afs_tile` is signed off; `afs_top` is not.** One whole sign-off run of the routed tile
+gave SIGNOFF PASS (`build/signoff/afs_tile`, on the tile of commit 0a82940). The top is routed to GDS and passes
+every check that was run on it but the static drop, which stands open in `signoff/pending`.
 
 ## Targets and results
 
-Figures of the tile come from its sign-off runs on the routed tile at commit 0a82940
-(`build/signoff/afs_tile.ir3` for timing, power and drop; `build/signoff/afs_tile.rest` for drc,
-gate-level simulation and coverage). Figures of the top come from its sign-off run on the routed top
-over that tile at commit a1ea3c9 (`build/signoff/afs_top.final`, every check but drc, gate-level
+Figures of the tile come from its whole sign-off run, which passed, on the routed tile of commit
+0a82940 (`build/signoff/afs_tile`). Figures of the top come from its sign-off run on the routed top
+over that tile, built from the RTL frozen at commit 3afc9a2 (`build/signoff/afs_top.final`, every check but drc, gate-level
 simulation, coverage, mutants and levels), from flat timing of both levels
 (`make afs_top-flat-timing`), and, for drc, from the previous route (`runs/afs_top_first_route.rst`).
-The testbench figures come from `signoff run signoff/afs_top.toml --only
-lock,design,bench,mutants,coverage` at commit 3afc9a2 (`build/signoff/bench_mutants`). The project's
+The testbench figures come from `make mutants` (the sign-off command's bench, coverage and
+mutants checks) in a CI run of commit 28d5d3d, which has the frozen RTL. The project's
 own checks (`make check-latency check-slvt check-layout`) ran on the same layouts.
 
 | target | limit | afs_tile | afs_top |
@@ -39,7 +39,7 @@ own checks (`make check-latency check-slvt check-layout`) ran on the same layout
 | SLVT share | at most 32% | 14.6% | 11.7% |
 | static IR drop | 1.0% tile, 2.0% top | 0.34% VDD, 0.28% VSS | **5.1% VDD, 7.4% VSS: open** |
 | slice plan on the routed tile | every datapath register in its region | 1,585 of 1,585 | |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock (36 of 40 windows); LVS passes | LVS passes; drc 0 beyond stock on the previous route (188 of 940 windows) |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock; LVS passes | LVS passes; drc 0 beyond stock on the previous route (188 of 940 windows) |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | | lines 99.4%, branches 98.7%; 26 of 30 and 19 of 20 |
 | placed cells (planned) | tile 20,000, top 14,000 | 10,590 | 37,574 of its own (fill and taps aside) |
 | power, typical corner, workload | | 4.93 mW | 36.3 mW with the SRAMs' 3 mW each |
@@ -49,9 +49,9 @@ own checks (`make check-latency check-slvt check-layout`) ran on the same layout
 - The top's static drop is 5.1% on VDD and 7.4% on VSS against its 2.0%, worst at the SRAM column:
   each SRAM's 3 mW enters through thin M5 straps, and the nearest ground bumps lie 48 um west of
   the column. The grid over the SRAMs and the east strip must be rebuilt (`signoff/pending`).
-- No whole sign-off run has judged the final top yet: drc, gate-level simulation and levels were
-  left out of its last run for time, and `levels` needs a whole passing run of the tile on the final
-  tile GDS. The tile passes every check, in several runs on one layout.
+- No whole sign-off run has judged the final top yet. Its last run left out drc, gate-level
+  simulation, coverage and mutants for time; `levels` passed in a run of its own once the tile had
+  passed (`build/signoff/afs_top.levels`). Coverage and mutants pass in CI on the same RTL.
 - The lane sum from one tile to the next is the tightest path: +5.6 ps setup in flat timing at the
   slow corner.
 - The design is about 207,000 placed cells (16 tiles of 10,590 and the top's 37,574) against the
