@@ -136,3 +136,19 @@ check-scan: SCAN_NETLISTS = $(top_results)/6_final.v $(tile_results)/6_final.v
 check-scan: SCAN_CHAIN_LISTS = afs_tile=$(tile_results)/scan_chains.txt afs_top=$(top_reports)/scan_chains.txt
 check-reset-x: RESET_X_FILES = rtl/afs_pkg.sv $(top_results)/6_final.v $(tile_results)/6_final.v $(NETLIST_CELL_MODELS) $(SRAM_MODEL)
 check-reset-x: $(NETLIST_CELL_MODELS)
+
+# hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, parasitics, SDC
+HANDOFF = $(BUILD_DIR)/handoff
+
+.PHONY: handoff
+
+handoff: afs_tile-gds afs_tile-views afs_top-gds afs_top-views
+	mkdir -p $(HANDOFF)
+	for level in afs_tile afs_top; do \
+		results=$(BUILD_DIR)/$$level/orfs/results/asap7/$$level/base; \
+		cp $$results/6_final.gds $(HANDOFF)/$$level.gds; \
+		cp $$results/6_final.v $(HANDOFF)/$$level.v; \
+		cp $$results/6_final.spef $(HANDOFF)/$$level.spef; \
+		cp $(BUILD_DIR)/$$level/views/$$level.lef $(BUILD_DIR)/$$level/views/$${level}_*.lib $(HANDOFF)/; \
+	done
+	cp constraints/*.sdc $(HANDOFF)/

@@ -100,8 +100,9 @@ run of each level. It takes about 16 minutes.
 top, and then the project's own checks: latency probe, four-state reset run, SLVT share, scan
 shift through every chain, flat timing across the hierarchy, and the floorplan, scan and slice
 checks of the routed layouts. Single levels and stages are built with `make afs_tile-<stage>` and
-`make afs_top-<stage>` (see `tools/README.rst`). `build/` holds every result and is never
-committed.
+`make afs_top-<stage>` (see `tools/README.rst`). `make handoff` collects the hand-off views of both
+levels (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC) in `build/handoff`. `build/` holds
+every result and is never committed.
 
 The project needs the installed `signoff` command (the sign-off judge of this machine, configured
 in `signoff/`), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Verilator,
