@@ -30,10 +30,12 @@ The drop fails at the SRAM column::
     fail drop/VDD: 5.1079 % (at most 2), 35.8 mV at u_sram_b0.u_memory (453.644, 25.488)
     fail drop/VSS: 7.3541 % (at most 2), 51.5 mV at u_sram_b0.u_memory (453.644, 25.104)
 
-Each SRAM takes 3 mW, as the limits give, through the 0.12 um M5 straps over it, and the east edge
-has no ground bump column within 48 um, because the bump columns of each rail are 48 um apart from
-x = 30.7 um. The fix needs wider straps over the SRAMs and a denser grid in the east strip, then a new
-route and run. It is not made yet, and the row ``afs_top:ir`` stands in ``signoff/pending``.
+The drop builds up in the east strip as a whole, not only in the SRAMs: its own cells read 31 to
+45 mV on VSS where the tiles read under 9 mV (``ir/VSS.voltage.csv``). Each SRAM adds 3 mW there, as
+the limits give, the ground bump columns end 48 um west of the SRAM column, and the current crosses
+the strip on M8 and M9 straps of 1.6 um every 24 um. The fix needs a stronger grid in the east strip
+and over the SRAMs, then a new route and run. It is not made yet, and the row ``afs_top:ir`` stands
+in ``signoff/pending``.
 
 The project's own checks on the same layouts passed: SLVT share 14.6% in the tile and 11.7% in the
 top, utilization of the routed tile 57.9%, pin channels of 9.99 um and gaps of 2.21 and 2.16 um, and

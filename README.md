@@ -46,9 +46,10 @@ own checks (`make check-latency check-slvt check-layout`) ran on the same layout
 
 ## Open items
 
-- The top's static drop is 5.1% on VDD and 7.4% on VSS against its 2.0%, worst at the SRAM column:
-  each SRAM's 3 mW enters through thin M5 straps, and the nearest ground bumps lie 48 um west of
-  the column. The grid over the SRAMs and the east strip must be rebuilt (`signoff/pending`).
+- The top's static drop is 5.1% on VDD and 7.4% on VSS against its 2.0%, worst at the SRAMs. The
+  whole east strip reads 31 to 45 mV while the tiles read under 9 mV: the ground bump columns end
+  48 um west of the SRAM column, each SRAM adds 3 mW, and the current crosses the strip on 1.6 um
+  M8 and M9 straps every 24 um. The grid there must be rebuilt (`signoff/pending`).
 - No whole sign-off run has judged the final top yet. Its last run left out drc, gate-level
   simulation, coverage and mutants for time; `levels` passed in a run of its own once the tile had
   passed (`build/signoff/afs_top.levels`). Coverage and mutants pass in CI on the same RTL.
