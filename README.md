@@ -18,9 +18,9 @@ every check that was run on it but the static drop, which stands open in `signof
 
 Figures of the tile come from its whole sign-off run, which passed, on the routed tile of commit
 0a82940 (`build/signoff/afs_tile`). Figures of the top come from its sign-off run on the routed top
-over that tile, built from the RTL frozen at commit 3afc9a2 (`build/signoff/afs_top.final`, every check but drc, gate-level
-simulation, coverage, mutants and levels), from flat timing of both levels
-(`make afs_top-flat-timing`), and, for drc, from the previous route (`runs/afs_top_first_route.rst`).
+over that tile, built from the RTL frozen at commit 3afc9a2: `build/signoff/afs_top.final` (every
+check but drc, gate-level simulation, coverage, mutants and levels), `build/signoff/afs_top.rest`
+(drc and gate-level simulation), and flat timing of both levels (`make afs_top-flat-timing`).
 The testbench figures come from `make mutants` (the sign-off command's bench, coverage and
 mutants checks) in a CI run of commit 28d5d3d, which has the frozen RTL. The project's
 own checks (`make check-latency check-slvt check-layout`) ran on the same layouts.
@@ -39,7 +39,7 @@ own checks (`make check-latency check-slvt check-layout`) ran on the same layout
 | SLVT share | at most 32% | 14.6% | 11.7% |
 | static IR drop | 1.0% tile, 2.0% top | 0.34% VDD, 0.28% VSS | **5.1% VDD, 7.4% VSS: open** |
 | slice plan on the routed tile | every datapath register in its region | 1,585 of 1,585 | |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock; LVS passes | LVS passes; drc 0 beyond stock on the previous route (188 of 940 windows) |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock; LVS passes | 0 beyond stock on 188 of 940 windows (`build/signoff/afs_top.rest`); LVS passes |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | | lines 99.4%, branches 98.7%; 26 of 30 and 19 of 20 |
 | placed cells (planned) | tile 20,000, top 14,000 | 10,590 | 37,574 of its own (fill and taps aside) |
 | power, typical corner, workload | | 4.93 mW | 36.3 mW with the SRAMs' 3 mW each |
@@ -50,9 +50,9 @@ own checks (`make check-latency check-slvt check-layout`) ran on the same layout
   whole east strip reads 31 to 45 mV while the tiles read under 9 mV: the ground bump columns end
   48 um west of the SRAM column, each SRAM adds 3 mW, and the current crosses the strip on 1.6 um
   M8 and M9 straps every 24 um. The grid there must be rebuilt (`signoff/pending`).
-- No whole sign-off run has judged the final top yet. Its last run left out drc, gate-level
-  simulation, coverage and mutants for time; `levels` passed in a run of its own once the tile had
-  passed (`build/signoff/afs_top.levels`). Coverage and mutants pass in CI on the same RTL.
+- No whole sign-off run has judged the final top yet. Its checks passed in separate runs on one
+  layout (`build/signoff/afs_top.final`, `afs_top.rest`, `afs_top.levels`), and coverage and
+  mutants pass in CI on the same RTL.
 - The lane sum from one tile to the next is the tightest path: +5.6 ps setup in flat timing at the
   slow corner.
 - The design is about 207,000 placed cells (16 tiles of 10,590 and the top's 37,574) against the
