@@ -15,13 +15,17 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_STEPS = signoff-tile signoff-top check-latency check-reset-x check-slvt check-scan \
 	afs_top-flat-timing check-layout
 
-.PHONY: ci signoff signoff-tile signoff-top check-layout model cases bench mutants early-tile early-top afs_tile-picture afs_top-flat-timing afs_top-picture
+.PHONY: check-bumps ci signoff signoff-tile signoff-top check-layout model cases bench mutants early-tile early-top afs_tile-picture afs_top-flat-timing afs_top-picture
 
 # continuous integration
-CI_STEPS = model mutants ci-tile-place ci-tile-equiv early-tile ci-floorplan early-top
+CI_STEPS = model check-bumps mutants ci-tile-place ci-tile-equiv early-tile ci-floorplan early-top
 
 ci:
 	bash scripts/run_steps.sh ci $(CI_STEPS)
+
+# the top's supply sources against the SoC's bump map
+check-bumps:
+	$(PYTHON) scripts/bump_sources.py signoff/afs_top.toml
 
 # model and vectors
 model:
