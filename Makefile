@@ -9,6 +9,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 SIGNOFF_THREADS ?= 8
+# for example --record, which writes the figures of the sign-off runs to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 # Every level is rebuilt to GDS and judged by the sign-off command, then by the project's own
 # checks of what the command does not measure.
@@ -123,10 +125,10 @@ signoff:
 	bash scripts/run_steps.sh signoff $(SIGNOFF_STEPS)
 
 signoff-tile: afs_tile-final-def afs_tile-gds afs_tile-views
-	$(SIGNOFF) run signoff/afs_tile.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/afs_tile
+	$(SIGNOFF) run signoff/afs_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/afs_tile
 
 signoff-top: afs_top-final-def afs_top-gds
-	$(SIGNOFF) run signoff/afs_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/afs_top
+	$(SIGNOFF) run signoff/afs_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/afs_top
 
 # the routed levels against the floorplan, scan and slice targets
 check-layout:
