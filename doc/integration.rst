@@ -208,7 +208,10 @@ split between the two levels, whose drops add.
      - 2.0%
      - the SoC's bumps, 50 um apart on each rail, down to the tile supply pins and the top's own cells
 
-Each SRAM is taken at 3 mW. A chip grid with sparser bumps must leave the block its 3%.
+Each SRAM is taken at 3 mW. The analysis of the top feeds it from a regular bump array, each rail's
+bumps 50 um apart in both directions, each on a 16 um pad (the specification gives the array in its
+power section). A chip grid with sparser bumps, smaller pads or another offset against the block
+must leave the block its 3%.
 
 
 Programming

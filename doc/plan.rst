@@ -870,13 +870,22 @@ against the tile registers.
 Power
 ~~~~~
 
-The top's supply is a mesh of M8 and M9 straps of 1.6 um, one per rail every 24 um, fed by the SoC's
-bumps 50 um apart on each rail. M7 straps of 0.544 um, one per rail every 10.8 um, run over the whole
-die and cross the tiles' M6 supply straps, which they feed through vias at every crossing. In the
-strips, M6 strap pairs of 0.288 um lie in each pin channel, in the gap between the row pairs and in
-the north strip, so the free third of M6 over each tile stays clear, and M5 straps of 0.12 um every
-10.8 um reach the M2 rails. Over each SRAM, M5 straps of 0.12 um every 2.16 um and M6 straps of
-0.288 um every 5.4 um carry the supply from M7 to the SRAM's M4 pins. Each SRAM is taken at 3 mW.
+The top's supply is a mesh of M8 and M9 straps of 1.8 um, a pair every 8 um, fed by the SoC's
+bumps. M8 and M9 carry no signals. M7 straps of 0.544 um, one per rail every 10.8 um, run over the
+whole die and cross the tiles' M6 supply straps, which they feed through vias at every crossing.
+Outside the tiles, M6 strap pairs of 0.288 um repeat every 10.8 um (one pair in each pin channel),
+so the free third of M6 over each tile stays clear, and M5 straps of 0.12 um every 10.8 um reach the
+M2 rails. Over each SRAM, M5 straps of 0.216 um every 2.16 um and M6 straps of 0.576 um every 2.7 um
+carry the supply from M7 to the SRAM's M4 pins. Each SRAM is taken at 3 mW on top of its Liberty
+power, and each tile at the power of its own sign-off run.
+
+The SoC's bump map is given only by its pitch, so the analysis takes a regular array: VDD bumps at
+x = 18.7 + 50i, y = 25 + 50j and VSS bumps at x = 30.7 + 50i, y = 50 + 50j (um, from the die's lower
+left corner). Every bump whose centre lies over the die counts. Each stands on a 16 um pad, which
+always covers a whole M9 strap of its rail, and feeds that strap over the pad's length. The M9
+straps stop at the core, 2.7 um inside the die, except one VSS strap at x = 462.7 um in the east
+margin, with the VSS M8 straps carried out to it, so that a VSS bump column over the die's east edge
+would still reach the grid.
 
 The static IR drop is held to 3% of the supply on each rail. The drops of the two levels add, so the
 limit is split between them, and each level measures its own share from where the supply enters it.

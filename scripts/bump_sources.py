@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Write the supply sources of the top's drop analysis from the SoC's bump map.
 
-The SoC's bumps stand in a regular array over the block, each rail's 48 um apart in x and 50 um
-apart in y: VDD at x = 18.7 + 48i, y = 25 + 50j and VSS at x = 30.7 + 48i, y = 50 + 50j (um, from
-the die's lower left corner). Every bump whose centre lies over the die feeds the block. A bump
-lands on a 16 um pad, which joins the M9 strap of its rail that runs under the pad's centre; the
-analysis feeds that strap at five points 3 um apart along it, each point's square inside the pad.
+The SoC's bumps stand in a regular array over the block, each rail's 50 um apart in x and in y:
+VDD at x = 18.7 + 50i, y = 25 + 50j and VSS at x = 30.7 + 50i, y = 50 + 50j (um, from the die's
+lower left corner). Every bump whose centre lies over the die feeds the block. A bump lands on a
+16 um pad, which joins the nearest M9 strap of its rail: the top's grid has one every 8 um, so that
+strap lies within 4 um of the pad's centre. The analysis feeds it at five points 3 um apart along
+it, each point's square (the strap's width) inside the pad.
 
 The sources stand between two marker lines in the sign-off configuration. With --write the list
 there is replaced; without it the script fails when the list differs from the one it would write.
@@ -19,12 +20,13 @@ import sys
 DIE = (464.724, 193.86)
 LAYER = "M9"
 RAILS = {
-    # rail: (first column, first row)
-    "VDD": (18.7, 25.0),
-    "VSS": (30.7, 50.0),
+    # rail: (first bump column, first bump row, first M9 strap of the rail)
+    "VDD": (18.7, 25.0, 10.7),
+    "VSS": (30.7, 50.0, 6.7),
 }
-COLUMN_PITCH = 48.0
+COLUMN_PITCH = 50.0
 ROW_PITCH = 50.0
+STRAP_PITCH = 8.0
 PAD = 16.0
 POINT_OFFSETS = (-6.0, -3.0, 0.0, 3.0, 6.0)
 STRAP_WIDTH = 1.8
@@ -44,13 +46,14 @@ def bumps(first_x, first_y):
 
 
 def points(rail):
-    first_x, first_y = RAILS[rail]
+    first_x, first_y, first_strap = RAILS[rail]
     result = []
     for x, y in bumps(first_x, first_y):
+        strap = first_strap + STRAP_PITCH * round((x - first_strap) / STRAP_PITCH)
         for offset in POINT_OFFSETS:
-            if abs(offset) + STRAP_WIDTH / 2 > PAD / 2:
+            if abs(strap - x) + STRAP_WIDTH / 2 > PAD / 2 or abs(offset) + STRAP_WIDTH / 2 > PAD / 2:
                 raise ValueError("a feed point's square leaves the pad")
-            result.append((x, y + offset))
+            result.append((strap, y + offset))
     return result
 
 

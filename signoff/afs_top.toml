@@ -22,46 +22,41 @@ sources.VDD = [
   ["M9", 66.7, 78.0], ["M9", 66.7, 81.0], ["M9", 66.7, 119.0], ["M9", 66.7, 122.0],
   ["M9", 66.7, 125.0], ["M9", 66.7, 128.0], ["M9", 66.7, 131.0], ["M9", 66.7, 169.0],
   ["M9", 66.7, 172.0], ["M9", 66.7, 175.0], ["M9", 66.7, 178.0], ["M9", 66.7, 181.0],
-  ["M9", 114.7, 19.0], ["M9", 114.7, 22.0], ["M9", 114.7, 25.0], ["M9", 114.7, 28.0],
-  ["M9", 114.7, 31.0], ["M9", 114.7, 69.0], ["M9", 114.7, 72.0], ["M9", 114.7, 75.0],
-  ["M9", 114.7, 78.0], ["M9", 114.7, 81.0], ["M9", 114.7, 119.0], ["M9", 114.7, 122.0],
-  ["M9", 114.7, 125.0], ["M9", 114.7, 128.0], ["M9", 114.7, 131.0], ["M9", 114.7, 169.0],
-  ["M9", 114.7, 172.0], ["M9", 114.7, 175.0], ["M9", 114.7, 178.0], ["M9", 114.7, 181.0],
-  ["M9", 162.7, 19.0], ["M9", 162.7, 22.0], ["M9", 162.7, 25.0], ["M9", 162.7, 28.0],
-  ["M9", 162.7, 31.0], ["M9", 162.7, 69.0], ["M9", 162.7, 72.0], ["M9", 162.7, 75.0],
-  ["M9", 162.7, 78.0], ["M9", 162.7, 81.0], ["M9", 162.7, 119.0], ["M9", 162.7, 122.0],
-  ["M9", 162.7, 125.0], ["M9", 162.7, 128.0], ["M9", 162.7, 131.0], ["M9", 162.7, 169.0],
-  ["M9", 162.7, 172.0], ["M9", 162.7, 175.0], ["M9", 162.7, 178.0], ["M9", 162.7, 181.0],
-  ["M9", 210.7, 19.0], ["M9", 210.7, 22.0], ["M9", 210.7, 25.0], ["M9", 210.7, 28.0],
-  ["M9", 210.7, 31.0], ["M9", 210.7, 69.0], ["M9", 210.7, 72.0], ["M9", 210.7, 75.0],
-  ["M9", 210.7, 78.0], ["M9", 210.7, 81.0], ["M9", 210.7, 119.0], ["M9", 210.7, 122.0],
-  ["M9", 210.7, 125.0], ["M9", 210.7, 128.0], ["M9", 210.7, 131.0], ["M9", 210.7, 169.0],
-  ["M9", 210.7, 172.0], ["M9", 210.7, 175.0], ["M9", 210.7, 178.0], ["M9", 210.7, 181.0],
-  ["M9", 258.7, 19.0], ["M9", 258.7, 22.0], ["M9", 258.7, 25.0], ["M9", 258.7, 28.0],
-  ["M9", 258.7, 31.0], ["M9", 258.7, 69.0], ["M9", 258.7, 72.0], ["M9", 258.7, 75.0],
-  ["M9", 258.7, 78.0], ["M9", 258.7, 81.0], ["M9", 258.7, 119.0], ["M9", 258.7, 122.0],
-  ["M9", 258.7, 125.0], ["M9", 258.7, 128.0], ["M9", 258.7, 131.0], ["M9", 258.7, 169.0],
-  ["M9", 258.7, 172.0], ["M9", 258.7, 175.0], ["M9", 258.7, 178.0], ["M9", 258.7, 181.0],
-  ["M9", 306.7, 19.0], ["M9", 306.7, 22.0], ["M9", 306.7, 25.0], ["M9", 306.7, 28.0],
-  ["M9", 306.7, 31.0], ["M9", 306.7, 69.0], ["M9", 306.7, 72.0], ["M9", 306.7, 75.0],
-  ["M9", 306.7, 78.0], ["M9", 306.7, 81.0], ["M9", 306.7, 119.0], ["M9", 306.7, 122.0],
-  ["M9", 306.7, 125.0], ["M9", 306.7, 128.0], ["M9", 306.7, 131.0], ["M9", 306.7, 169.0],
-  ["M9", 306.7, 172.0], ["M9", 306.7, 175.0], ["M9", 306.7, 178.0], ["M9", 306.7, 181.0],
-  ["M9", 354.7, 19.0], ["M9", 354.7, 22.0], ["M9", 354.7, 25.0], ["M9", 354.7, 28.0],
-  ["M9", 354.7, 31.0], ["M9", 354.7, 69.0], ["M9", 354.7, 72.0], ["M9", 354.7, 75.0],
-  ["M9", 354.7, 78.0], ["M9", 354.7, 81.0], ["M9", 354.7, 119.0], ["M9", 354.7, 122.0],
-  ["M9", 354.7, 125.0], ["M9", 354.7, 128.0], ["M9", 354.7, 131.0], ["M9", 354.7, 169.0],
-  ["M9", 354.7, 172.0], ["M9", 354.7, 175.0], ["M9", 354.7, 178.0], ["M9", 354.7, 181.0],
-  ["M9", 402.7, 19.0], ["M9", 402.7, 22.0], ["M9", 402.7, 25.0], ["M9", 402.7, 28.0],
-  ["M9", 402.7, 31.0], ["M9", 402.7, 69.0], ["M9", 402.7, 72.0], ["M9", 402.7, 75.0],
-  ["M9", 402.7, 78.0], ["M9", 402.7, 81.0], ["M9", 402.7, 119.0], ["M9", 402.7, 122.0],
-  ["M9", 402.7, 125.0], ["M9", 402.7, 128.0], ["M9", 402.7, 131.0], ["M9", 402.7, 169.0],
-  ["M9", 402.7, 172.0], ["M9", 402.7, 175.0], ["M9", 402.7, 178.0], ["M9", 402.7, 181.0],
-  ["M9", 450.7, 19.0], ["M9", 450.7, 22.0], ["M9", 450.7, 25.0], ["M9", 450.7, 28.0],
-  ["M9", 450.7, 31.0], ["M9", 450.7, 69.0], ["M9", 450.7, 72.0], ["M9", 450.7, 75.0],
-  ["M9", 450.7, 78.0], ["M9", 450.7, 81.0], ["M9", 450.7, 119.0], ["M9", 450.7, 122.0],
-  ["M9", 450.7, 125.0], ["M9", 450.7, 128.0], ["M9", 450.7, 131.0], ["M9", 450.7, 169.0],
-  ["M9", 450.7, 172.0], ["M9", 450.7, 175.0], ["M9", 450.7, 178.0], ["M9", 450.7, 181.0],
+  ["M9", 122.7, 19.0], ["M9", 122.7, 22.0], ["M9", 122.7, 25.0], ["M9", 122.7, 28.0],
+  ["M9", 122.7, 31.0], ["M9", 122.7, 69.0], ["M9", 122.7, 72.0], ["M9", 122.7, 75.0],
+  ["M9", 122.7, 78.0], ["M9", 122.7, 81.0], ["M9", 122.7, 119.0], ["M9", 122.7, 122.0],
+  ["M9", 122.7, 125.0], ["M9", 122.7, 128.0], ["M9", 122.7, 131.0], ["M9", 122.7, 169.0],
+  ["M9", 122.7, 172.0], ["M9", 122.7, 175.0], ["M9", 122.7, 178.0], ["M9", 122.7, 181.0],
+  ["M9", 170.7, 19.0], ["M9", 170.7, 22.0], ["M9", 170.7, 25.0], ["M9", 170.7, 28.0],
+  ["M9", 170.7, 31.0], ["M9", 170.7, 69.0], ["M9", 170.7, 72.0], ["M9", 170.7, 75.0],
+  ["M9", 170.7, 78.0], ["M9", 170.7, 81.0], ["M9", 170.7, 119.0], ["M9", 170.7, 122.0],
+  ["M9", 170.7, 125.0], ["M9", 170.7, 128.0], ["M9", 170.7, 131.0], ["M9", 170.7, 169.0],
+  ["M9", 170.7, 172.0], ["M9", 170.7, 175.0], ["M9", 170.7, 178.0], ["M9", 170.7, 181.0],
+  ["M9", 218.7, 19.0], ["M9", 218.7, 22.0], ["M9", 218.7, 25.0], ["M9", 218.7, 28.0],
+  ["M9", 218.7, 31.0], ["M9", 218.7, 69.0], ["M9", 218.7, 72.0], ["M9", 218.7, 75.0],
+  ["M9", 218.7, 78.0], ["M9", 218.7, 81.0], ["M9", 218.7, 119.0], ["M9", 218.7, 122.0],
+  ["M9", 218.7, 125.0], ["M9", 218.7, 128.0], ["M9", 218.7, 131.0], ["M9", 218.7, 169.0],
+  ["M9", 218.7, 172.0], ["M9", 218.7, 175.0], ["M9", 218.7, 178.0], ["M9", 218.7, 181.0],
+  ["M9", 266.7, 19.0], ["M9", 266.7, 22.0], ["M9", 266.7, 25.0], ["M9", 266.7, 28.0],
+  ["M9", 266.7, 31.0], ["M9", 266.7, 69.0], ["M9", 266.7, 72.0], ["M9", 266.7, 75.0],
+  ["M9", 266.7, 78.0], ["M9", 266.7, 81.0], ["M9", 266.7, 119.0], ["M9", 266.7, 122.0],
+  ["M9", 266.7, 125.0], ["M9", 266.7, 128.0], ["M9", 266.7, 131.0], ["M9", 266.7, 169.0],
+  ["M9", 266.7, 172.0], ["M9", 266.7, 175.0], ["M9", 266.7, 178.0], ["M9", 266.7, 181.0],
+  ["M9", 314.7, 19.0], ["M9", 314.7, 22.0], ["M9", 314.7, 25.0], ["M9", 314.7, 28.0],
+  ["M9", 314.7, 31.0], ["M9", 314.7, 69.0], ["M9", 314.7, 72.0], ["M9", 314.7, 75.0],
+  ["M9", 314.7, 78.0], ["M9", 314.7, 81.0], ["M9", 314.7, 119.0], ["M9", 314.7, 122.0],
+  ["M9", 314.7, 125.0], ["M9", 314.7, 128.0], ["M9", 314.7, 131.0], ["M9", 314.7, 169.0],
+  ["M9", 314.7, 172.0], ["M9", 314.7, 175.0], ["M9", 314.7, 178.0], ["M9", 314.7, 181.0],
+  ["M9", 370.7, 19.0], ["M9", 370.7, 22.0], ["M9", 370.7, 25.0], ["M9", 370.7, 28.0],
+  ["M9", 370.7, 31.0], ["M9", 370.7, 69.0], ["M9", 370.7, 72.0], ["M9", 370.7, 75.0],
+  ["M9", 370.7, 78.0], ["M9", 370.7, 81.0], ["M9", 370.7, 119.0], ["M9", 370.7, 122.0],
+  ["M9", 370.7, 125.0], ["M9", 370.7, 128.0], ["M9", 370.7, 131.0], ["M9", 370.7, 169.0],
+  ["M9", 370.7, 172.0], ["M9", 370.7, 175.0], ["M9", 370.7, 178.0], ["M9", 370.7, 181.0],
+  ["M9", 418.7, 19.0], ["M9", 418.7, 22.0], ["M9", 418.7, 25.0], ["M9", 418.7, 28.0],
+  ["M9", 418.7, 31.0], ["M9", 418.7, 69.0], ["M9", 418.7, 72.0], ["M9", 418.7, 75.0],
+  ["M9", 418.7, 78.0], ["M9", 418.7, 81.0], ["M9", 418.7, 119.0], ["M9", 418.7, 122.0],
+  ["M9", 418.7, 125.0], ["M9", 418.7, 128.0], ["M9", 418.7, 131.0], ["M9", 418.7, 169.0],
+  ["M9", 418.7, 172.0], ["M9", 418.7, 175.0], ["M9", 418.7, 178.0], ["M9", 418.7, 181.0],
 ]
 sources.VSS = [
   ["M9", 30.7, 44.0], ["M9", 30.7, 47.0], ["M9", 30.7, 50.0], ["M9", 30.7, 53.0],
@@ -75,33 +70,29 @@ sources.VSS = [
   ["M9", 126.7, 50.0], ["M9", 126.7, 53.0], ["M9", 126.7, 56.0], ["M9", 126.7, 94.0],
   ["M9", 126.7, 97.0], ["M9", 126.7, 100.0], ["M9", 126.7, 103.0], ["M9", 126.7, 106.0],
   ["M9", 126.7, 144.0], ["M9", 126.7, 147.0], ["M9", 126.7, 150.0], ["M9", 126.7, 153.0],
-  ["M9", 126.7, 156.0], ["M9", 174.7, 44.0], ["M9", 174.7, 47.0], ["M9", 174.7, 50.0],
-  ["M9", 174.7, 53.0], ["M9", 174.7, 56.0], ["M9", 174.7, 94.0], ["M9", 174.7, 97.0],
-  ["M9", 174.7, 100.0], ["M9", 174.7, 103.0], ["M9", 174.7, 106.0], ["M9", 174.7, 144.0],
-  ["M9", 174.7, 147.0], ["M9", 174.7, 150.0], ["M9", 174.7, 153.0], ["M9", 174.7, 156.0],
-  ["M9", 222.7, 44.0], ["M9", 222.7, 47.0], ["M9", 222.7, 50.0], ["M9", 222.7, 53.0],
-  ["M9", 222.7, 56.0], ["M9", 222.7, 94.0], ["M9", 222.7, 97.0], ["M9", 222.7, 100.0],
-  ["M9", 222.7, 103.0], ["M9", 222.7, 106.0], ["M9", 222.7, 144.0], ["M9", 222.7, 147.0],
-  ["M9", 222.7, 150.0], ["M9", 222.7, 153.0], ["M9", 222.7, 156.0], ["M9", 270.7, 44.0],
-  ["M9", 270.7, 47.0], ["M9", 270.7, 50.0], ["M9", 270.7, 53.0], ["M9", 270.7, 56.0],
-  ["M9", 270.7, 94.0], ["M9", 270.7, 97.0], ["M9", 270.7, 100.0], ["M9", 270.7, 103.0],
-  ["M9", 270.7, 106.0], ["M9", 270.7, 144.0], ["M9", 270.7, 147.0], ["M9", 270.7, 150.0],
-  ["M9", 270.7, 153.0], ["M9", 270.7, 156.0], ["M9", 318.7, 44.0], ["M9", 318.7, 47.0],
-  ["M9", 318.7, 50.0], ["M9", 318.7, 53.0], ["M9", 318.7, 56.0], ["M9", 318.7, 94.0],
-  ["M9", 318.7, 97.0], ["M9", 318.7, 100.0], ["M9", 318.7, 103.0], ["M9", 318.7, 106.0],
-  ["M9", 318.7, 144.0], ["M9", 318.7, 147.0], ["M9", 318.7, 150.0], ["M9", 318.7, 153.0],
-  ["M9", 318.7, 156.0], ["M9", 366.7, 44.0], ["M9", 366.7, 47.0], ["M9", 366.7, 50.0],
-  ["M9", 366.7, 53.0], ["M9", 366.7, 56.0], ["M9", 366.7, 94.0], ["M9", 366.7, 97.0],
-  ["M9", 366.7, 100.0], ["M9", 366.7, 103.0], ["M9", 366.7, 106.0], ["M9", 366.7, 144.0],
-  ["M9", 366.7, 147.0], ["M9", 366.7, 150.0], ["M9", 366.7, 153.0], ["M9", 366.7, 156.0],
-  ["M9", 414.7, 44.0], ["M9", 414.7, 47.0], ["M9", 414.7, 50.0], ["M9", 414.7, 53.0],
-  ["M9", 414.7, 56.0], ["M9", 414.7, 94.0], ["M9", 414.7, 97.0], ["M9", 414.7, 100.0],
-  ["M9", 414.7, 103.0], ["M9", 414.7, 106.0], ["M9", 414.7, 144.0], ["M9", 414.7, 147.0],
-  ["M9", 414.7, 150.0], ["M9", 414.7, 153.0], ["M9", 414.7, 156.0], ["M9", 462.7, 44.0],
-  ["M9", 462.7, 47.0], ["M9", 462.7, 50.0], ["M9", 462.7, 53.0], ["M9", 462.7, 56.0],
-  ["M9", 462.7, 94.0], ["M9", 462.7, 97.0], ["M9", 462.7, 100.0], ["M9", 462.7, 103.0],
-  ["M9", 462.7, 106.0], ["M9", 462.7, 144.0], ["M9", 462.7, 147.0], ["M9", 462.7, 150.0],
-  ["M9", 462.7, 153.0], ["M9", 462.7, 156.0],
+  ["M9", 126.7, 156.0], ["M9", 182.7, 44.0], ["M9", 182.7, 47.0], ["M9", 182.7, 50.0],
+  ["M9", 182.7, 53.0], ["M9", 182.7, 56.0], ["M9", 182.7, 94.0], ["M9", 182.7, 97.0],
+  ["M9", 182.7, 100.0], ["M9", 182.7, 103.0], ["M9", 182.7, 106.0], ["M9", 182.7, 144.0],
+  ["M9", 182.7, 147.0], ["M9", 182.7, 150.0], ["M9", 182.7, 153.0], ["M9", 182.7, 156.0],
+  ["M9", 230.7, 44.0], ["M9", 230.7, 47.0], ["M9", 230.7, 50.0], ["M9", 230.7, 53.0],
+  ["M9", 230.7, 56.0], ["M9", 230.7, 94.0], ["M9", 230.7, 97.0], ["M9", 230.7, 100.0],
+  ["M9", 230.7, 103.0], ["M9", 230.7, 106.0], ["M9", 230.7, 144.0], ["M9", 230.7, 147.0],
+  ["M9", 230.7, 150.0], ["M9", 230.7, 153.0], ["M9", 230.7, 156.0], ["M9", 278.7, 44.0],
+  ["M9", 278.7, 47.0], ["M9", 278.7, 50.0], ["M9", 278.7, 53.0], ["M9", 278.7, 56.0],
+  ["M9", 278.7, 94.0], ["M9", 278.7, 97.0], ["M9", 278.7, 100.0], ["M9", 278.7, 103.0],
+  ["M9", 278.7, 106.0], ["M9", 278.7, 144.0], ["M9", 278.7, 147.0], ["M9", 278.7, 150.0],
+  ["M9", 278.7, 153.0], ["M9", 278.7, 156.0], ["M9", 326.7, 44.0], ["M9", 326.7, 47.0],
+  ["M9", 326.7, 50.0], ["M9", 326.7, 53.0], ["M9", 326.7, 56.0], ["M9", 326.7, 94.0],
+  ["M9", 326.7, 97.0], ["M9", 326.7, 100.0], ["M9", 326.7, 103.0], ["M9", 326.7, 106.0],
+  ["M9", 326.7, 144.0], ["M9", 326.7, 147.0], ["M9", 326.7, 150.0], ["M9", 326.7, 153.0],
+  ["M9", 326.7, 156.0], ["M9", 382.7, 44.0], ["M9", 382.7, 47.0], ["M9", 382.7, 50.0],
+  ["M9", 382.7, 53.0], ["M9", 382.7, 56.0], ["M9", 382.7, 94.0], ["M9", 382.7, 97.0],
+  ["M9", 382.7, 100.0], ["M9", 382.7, 103.0], ["M9", 382.7, 106.0], ["M9", 382.7, 144.0],
+  ["M9", 382.7, 147.0], ["M9", 382.7, 150.0], ["M9", 382.7, 153.0], ["M9", 382.7, 156.0],
+  ["M9", 430.7, 44.0], ["M9", 430.7, 47.0], ["M9", 430.7, 50.0], ["M9", 430.7, 53.0],
+  ["M9", 430.7, 56.0], ["M9", 430.7, 94.0], ["M9", 430.7, 97.0], ["M9", 430.7, 100.0],
+  ["M9", 430.7, 103.0], ["M9", 430.7, 106.0], ["M9", 430.7, 144.0], ["M9", 430.7, 147.0],
+  ["M9", 430.7, 150.0], ["M9", 430.7, 153.0], ["M9", 430.7, 156.0],
 ]
 # end of bump sources
 

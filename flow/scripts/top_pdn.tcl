@@ -28,8 +28,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.5 -pitch 10.8 -offse
 
 # mesh over the whole die
 # M7 keeps the pitch of 10.8 um at which the tiles' supply straps are fed. M8 and M9 carry no
-# signals, so their straps are 1.8 um wide (the layers allow 2.0) with a pair every 8 um: the
-# bumps of each rail, 48 um apart, then each sit on a strap of their rail.
+# signals, so their straps are 1.8 um wide (the layers allow 2.0) with a pair every 8 um, and a
+# bump's 16 um pad always lies over a whole strap of its rail.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 4.0
