@@ -2635,8 +2635,11 @@ module afs_tb;
       for (int e = 1; e <= 2; e++) begin
         @(posedge reg_clk);
         #0.05;
-        if (reg_ack && !acked)
+        if (reg_ack && !acked) begin
           late_acks++;
+          if (reg_rdata !== ID_VALUE)
+            fail($sformatf("late acknowledge of an ID read returns %08h, expected %08h", reg_rdata, ID_VALUE));
+        end
         acked |= reg_ack;
       end
       reg_req = 1'b0;
