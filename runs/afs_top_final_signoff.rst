@@ -40,3 +40,8 @@ in ``signoff/pending``.
 The project's own checks on the same layouts passed: SLVT share 14.6% in the tile and 11.7% in the
 top, utilization of the routed tile 57.9%, pin channels of 9.99 um and gaps of 2.21 and 2.16 um, and
 all 1,585 datapath registers of the tile in their slice regions.
+
+This run took every tile at 0 W in its power and drop figures: the tile's own sign-off report had
+no power figure yet when the top was judged. With the tiles at their 4.93 mW the top draws about
+115 mW. The old grid was not judged again at that power; with only its M8 and M9 straps widened it
+read 4.16% on VSS. ``afs_top_power_grid.rst`` records the grid that replaced it.
