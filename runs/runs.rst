@@ -107,3 +107,27 @@ that stock blocks show, and area is the placed cell area without fill and taps.
      - 0
      - 0
      - 4,865
+   * - ``afs_top`` fourth route, new supply grid (``build/signoff/afs_top``, local build of 6e4b807)
+     - routed, GDS, whole sign-off; only ``record`` failed (no row yet)
+     - +21.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 4,794
+   * - ``make signoff``, clean checkout of 5d139c3 (both levels)
+     - routed, GDS, whole sign-off of each level, own checks; SIGNOFF PASS twice
+     - +21.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 4,794
+   * - ``make signoff``, clean checkout of c6f2d82 (both levels; ``runs/make_signoff.rst``)
+     - routed, GDS, whole sign-off of each level, own checks; SIGNOFF PASS twice
+     - +21.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 4,794

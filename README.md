@@ -10,25 +10,22 @@ sixteen times, and the control top `afs_top` with four `fakeram_256x64` SRAMs.
 
 ![routed afs_top](doc/images/afs_top.png)
 
-**Status: `afs_tile` is signed off; `afs_top` is not.** One whole sign-off run of the routed tile
-gave SIGNOFF PASS (`build/signoff/afs_tile`, on the tile of commit 0a82940). The top is routed to GDS and passes
-every check that was run on it but the static drop, which stands open in `signoff/pending`.
+**Status: both levels are signed off.** One `make signoff` in a clean checkout of commit c6f2d82
+rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS for `afs_tile` (25 checks) and for
+`afs_top` (28 checks), and the project's own checks passed (`build/signoff/afs_tile`,
+`build/signoff/afs_top`, `build/checks`, `build/afs_top/flat`). Nothing stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures of the tile come from its whole sign-off run, which passed, on the routed tile of commit
-0a82940 (`build/signoff/afs_tile`). Figures of the top come from its sign-off run on the routed top
-over that tile, built from the RTL frozen at commit 3afc9a2: `build/signoff/afs_top.final` (every
-check but drc, gate-level simulation, coverage, mutants and levels), `build/signoff/afs_top.rest`
-(drc and gate-level simulation), and flat timing of both levels (`make afs_top-flat-timing`).
-The testbench figures come from `make mutants` (the sign-off command's bench, coverage and
-mutants checks) in a CI run of commit 28d5d3d, which has the frozen RTL. The project's
-own checks (`make check-latency check-slvt check-layout`) ran on the same layouts.
+Every figure below comes from that run of `make signoff` (71 minutes with 4 flow and 5 sign-off
+threads, `runs/make_signoff.rst`), and the figures of both sign-off runs are recorded in
+`runs/signoff.csv`. The sign-off command ran the drc deck on 188 of the top's 940 windows, as it
+does by default.
 
 | target | limit | afs_tile | afs_top |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps | setup +26.8 ps, hold +6.4 ps | setup +25.7 ps, hold +7.0 ps; flat timing +5.6 ps setup, +9.5 ps hold |
-| register-port clock, scan shift | 4.0 ns, 10 ns | shift met (+7.30 ns setup) | met in both modes (in the slack figures above) |
+| core clock at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps | setup +26.8 ps, hold +6.4 ps | setup +21.7 ps, hold +10.3 ps; flat timing +18.4 ps setup, +8.9 ps hold |
+| register-port clock, scan shift | 4.0 ns, 10 ns | shift met | met in both modes (in the slack figures above) |
 | port budgets, drivers, loads | as the limits give | sdc check passes | sdc check passes |
 | sustained pixel rate | at least 4,000 pixels per kilocycle | | 4,000 (workload run) |
 | readout and tracker in the blank | at most 327,680 cycles | | 89 cycles |
@@ -36,33 +33,32 @@ own checks (`make check-latency check-slvt check-layout`) ran on the same layout
 | tile shape and utilization | 3:1 at 58% | 93.69 x 31.59 um, 57.9% | |
 | pin sides, M6 third, channels | south; free third; at most 10 um | met (`check_floorplan.py`) | channels 9.99 um, pins by side, met |
 | routing layers | tile M1-M6, top M1-M7, power M8-M9 | met | met |
-| SLVT share | at most 32% | 14.6% | 11.7% |
-| static IR drop | 1.0% tile, 2.0% top | 0.34% VDD, 0.28% VSS | **5.1% VDD, 7.4% VSS: open** |
+| SLVT share | at most 32% | 14.6% | 12.8% |
+| static IR drop | 1.0% tile, 2.0% top | 0.34% VDD, 0.28% VSS | 1.71% VDD, 1.69% VSS |
 | slice plan on the routed tile | every datapath register in its region | 1,585 of 1,585 | |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock; LVS passes | 0 beyond stock on 188 of 940 windows (`build/signoff/afs_top.rest`); LVS passes |
+| scan chains, shift simulation | four a tile; the top's through each tile row, its own, `reg_clk` apart | 451, 451, 451 and 449 flops | 20 chains (16 through the tile rows, 3 of its own, 1 on `reg_clk`) shifted 200 bits each, none wrong |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock; LVS passes | 0 beyond stock on 188 of 940 windows; LVS passes |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | | lines 99.4%, branches 98.7%; 26 of 30 and 19 of 20 |
-| placed cells (planned) | tile 20,000, top 14,000 | 10,590 | 37,574 of its own (fill and taps aside) |
-| power, typical corner, workload | | 4.93 mW | 36.3 mW with the SRAMs' 3 mW each |
+| placed cells (planned) | tile 20,000, top 14,000 | 10,590 | 36,273 of its own (fill and taps aside) |
+| power, typical corner, workload | | 4.93 mW | 115.4 mW, with 4.93 mW a tile and the SRAMs' 3 mW each on top of their Liberty power |
+
+The top's drop is measured from the SoC's bumps, taken as a regular array every 50 um on each rail
+with a 16 um pad each (the specification's power section gives the array and
+`scripts/bump_sources.py` writes the sources). `runs/afs_top_power_grid.rst` records how the top's
+grid was rebuilt to meet it.
 
 ## Open items
 
-- The top's static drop is 5.1% on VDD and 7.4% on VSS against its 2.0%, worst at the SRAMs. The
-  whole east strip reads 31 to 45 mV while the tiles read under 9 mV: the ground bump columns end
-  48 um west of the SRAM column, each SRAM adds 3 mW, and the current crosses the strip on 1.6 um
-  M8 and M9 straps every 24 um. The grid there must be rebuilt (`signoff/pending`).
-- No whole sign-off run has judged the final top yet. Its checks passed in separate runs on one
-  layout (`build/signoff/afs_top.final`, `afs_top.rest`, `afs_top.levels`), and coverage and
-  mutants pass in CI on the same RTL.
-- The lane sum from one tile to the next is the tightest path: +5.6 ps setup in flat timing at the
-  slow corner.
-- The design is about 207,000 placed cells (16 tiles of 10,590 and the top's 37,574) against the
+- The top's static drop has 0.29% of margin (1.71% against 2.0%), and depends on the assumed bump
+  array. A chip grid with sparser bumps, smaller pads or another offset against the block must be
+  judged again.
+- The design is about 205,700 placed cells (16 tiles of 10,590 and the top's 36,273) against the
   planned 334,000. At 19 taps, the largest accepted count, a tile places at about 10,600 cells; the
   plan's tile estimate was high, and nothing was added to reach it (`runs/trial_placement.rst`).
-- The testbench checks that an acknowledge arrives in the two edges before a register-port reset
-  takes effect, but not yet the data that it carries.
 - Five mutants survive: three that no port shows (a clock-gate enable term, a reset value of an
   idle span flag, a coring register load while the loader is busy) and two that the specification
   makes invisible at the ports (the readout fetch flag's reset, the latched phase-detect flag).
+- The drc deck judges a sample of the top's windows (188 of 940); other windows were not run.
 
 ## RTL freeze
 
@@ -91,17 +87,19 @@ core.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It runs the model's tests, the testbench
-with mutants through the sign-off command, the tile through global placement with its flow
-checks and the equivalence proof of the placed netlist, the top through detailed placement on
-views of that tile, the floorplan and scan check of both placed levels, and the early sign-off
-run of each level. It takes about 16 minutes.
+The test command is `make ci` (what `.ci/run` calls). It runs the model's tests, the check that
+the top's supply sources match the bump array (`make check-bumps`), the testbench with mutants
+through the sign-off command, the tile through global placement with its flow checks and the
+equivalence proof of the placed netlist, the top through detailed placement on views of that
+tile, the floorplan and scan check of both placed levels, and the early sign-off run of each
+level. It took 20 minutes on a clean clone of f7880fa with 4 sign-off threads.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on the tile and then on the
 top, and then the project's own checks: latency probe, four-state reset run, SLVT share, scan
 shift through every chain, flat timing across the hierarchy, and the floorplan, scan and slice
-checks of the routed layouts. Single levels and stages are built with `make afs_tile-<stage>` and
-`make afs_top-<stage>` (see `tools/README.rst`). `make handoff` collects the hand-off views of both
+checks of the routed layouts. It takes about an hour, and `SIGNOFF_FLAGS=--record` writes the
+figures of both sign-off runs to `runs/signoff.csv`. Single levels and stages are built with
+`make afs_tile-<stage>` and `make afs_top-<stage>` (see `tools/README.rst`). `make handoff` collects the hand-off views of both
 levels (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC) in `build/handoff`. `build/` holds
 every result and is never committed.
 
