@@ -148,13 +148,22 @@ HANDOFF = $(BUILD_DIR)/handoff
 
 .PHONY: handoff
 
-handoff: afs_tile-gds afs_tile-views afs_top-gds afs_top-views
+# The layout streams and the tile's views are taken as make signoff left them. Asking the flow for a
+# GDS merges it again, with new time stamps, and the top's levels check compares the tile's bytes.
+handoff:
 	mkdir -p $(HANDOFF)
 	for level in afs_tile afs_top; do \
 		results=$(BUILD_DIR)/$$level/orfs/results/asap7/$$level/base; \
+		for file in $$results/6_final.gds $$results/6_final.v $$results/6_final.spef; do \
+			test -f $$file || { echo "HANDOFF FAIL: $$file does not exist, run make signoff first"; exit 1; }; \
+		done; \
 		cp $$results/6_final.gds $(HANDOFF)/$$level.gds; \
 		cp $$results/6_final.v $(HANDOFF)/$$level.v; \
 		cp $$results/6_final.spef $(HANDOFF)/$$level.spef; \
+	done
+	test -f $(BUILD_DIR)/afs_tile/views/afs_tile.lef || { echo "HANDOFF FAIL: no views of afs_tile, run make signoff first"; exit 1; }
+	$(MAKE) --no-print-directory afs_top-views
+	for level in afs_tile afs_top; do \
 		cp $(BUILD_DIR)/$$level/views/$$level.lef $(BUILD_DIR)/$$level/views/$${level}_*.lib $(HANDOFF)/; \
 	done
 	cp constraints/*.sdc $(HANDOFF)/

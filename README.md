@@ -100,7 +100,8 @@ shift through every chain, flat timing across the hierarchy, and the floorplan, 
 checks of the routed layouts. It takes about an hour, and `SIGNOFF_FLAGS=--record` writes the
 figures of both sign-off runs to `runs/signoff.csv`. Single levels and stages are built with
 `make afs_tile-<stage>` and `make afs_top-<stage>` (see `tools/README.rst`). `make handoff` collects the hand-off views of both
-levels (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC) in `build/handoff`. `build/` holds
+levels (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC) in `build/handoff`, taking the
+streams and the tile's views that `make signoff` judged. `build/` holds
 every result and is never committed.
 
 The project needs the installed `signoff` command (the sign-off judge of this machine, configured
