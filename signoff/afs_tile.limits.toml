@@ -26,3 +26,8 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 93.69 x 31.59 um, 3:1 at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2960

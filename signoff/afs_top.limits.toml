@@ -93,3 +93,8 @@ min = 4000
 [[goal]]
 figure = "bench_blank_work_cycles"
 max = 327680
+
+# outline at RTL freeze: 464.724 x 193.86 um, set by the tile array, its 10 um channels and the SRAM column
+[[goal]]
+figure = "die_area_um2"
+max = 90100
