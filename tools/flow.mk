@@ -17,11 +17,16 @@ SYNTH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7
 SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICGx[2-8]*
 SYNTH_EFFORT ?= medium
 
+# The layout tool buffers nets that run over hardened blocks against crosstalk, which no limit
+# asks for. At the top that took 9,000 buffers, so it is switched off there from the floorplan on.
+afs_top_FLOW_VARS = PRE_FLOORPLAN_TCL=$(CURDIR)/tools/afs_top_floorplan.tcl
+
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD_DIR)/$(1)/orfs \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
-	NUM_CORES=$(FLOW_THREADS)
+	NUM_CORES=$(FLOW_THREADS) \
+	$($(1)_FLOW_VARS)
 
 level_setting = $(shell $(call orfs,$(1)) print-$(2) | sed -n 's/^$(2): //p')
 
