@@ -4,9 +4,15 @@ Merula-AFS design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it and recomputing its budgets. Cases R1 to R8 and m1 to m5 come from that review. Cases S1 to
 S5 come from a second review of the fixed plan. Cases F1 to F4 were found later, by sign-off runs and
-testbench runs on the built design. The fixes are part of Merula-AFS specification and Merula-AFS
-interface. A case is covered by a testbench run (``+test=NAME``), by a layout check or by a check of
-the sign-off run.
+testbench runs on the built design. Cases E1 to E5 are the mutants that survived the mutant check of
+the whole sign-off run of commit c6f2d82, which caught 26 of 30 mutants drawn over all modules and 19
+of 20 in control logic. The fixes are part of Merula-AFS specification and Merula-AFS interface. A case
+is covered by a testbench run (``+test=NAME``), by the rules that ``make check-rules`` binds into the
+testbench, by a layout check or by a check of the sign-off run.
+
+No input that keeps to the interface lets a port show any of these five mutants. The sign-off bench
+may not reach inside the design and the mutants run on a flat netlist, so a rule that catches one of
+them acts in the rules check and in its planted fault, and the sign-off figures do not change.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +191,50 @@ the sign-off run.
        where hold missed by 377 ps. The flow repaired the functional mode alone and never saw it.
      - The flow loads both modes after the clock tree, so every repair sees both.
      - ``slack`` check of the top's sign-off run (both modes, every corner)
+   * - E1
+     - none
+     - Mutant 8. The ``cfg_write_q`` term of tile r0_l1's gate enable is stuck at 1, so its clock runs
+       while band 0 is disabled.
+     - None needed. A band's enable changes only with a copy, and the loader then runs for 57 cycles
+       with the gate open and no measured frame, which flushes the filter, the flag delay line and
+       the lane sum. While disabled, the tile's lane sum stays 0 because lane 0 is gated, and the
+       band's spans are not queued. Only power differs.
+     - rules check (a gated tile clock pulses only with ``band_enable_q``, ``cfg_write_q`` or
+       ``rst_q``), fault ``tile_gate_open``
+   * - E2
+     - none
+     - Mutant 17. Bit 0 of the ``span_first`` delay line in tile r0_l2 resets to 1, so a tile reset
+       leaves a span-first flag in the first stage.
+     - None needed. Every band is disabled after a reset, and its tile clock runs only for the
+       loader's 13 writes or from a commit on, before any span can enter. 12 edges carry the flag out
+       of the line with ``in_span`` low, and the accumulator ignores ``span_first`` outside a span.
+     - rules check (every flag stage is 0 at the edge after a tile reset), fault
+       ``tile_flags_reset``
+   * - E3
+     - none
+     - Mutant 29. The readout's ``fetch_valid_q`` loses its reset.
+     - None needed. Its only reader, ``return_valid_q``, is held at 0 by the reset. The readout is idle
+       from the first reset edge, so from the second one ``fetch_valid_q`` takes 0 as before.
+       ``rst_n`` must stay low for 32 cycles (Merula-AFS specification, section Minimum lengths).
+       Only a one-cycle ``core_rst``, which that minimum rules out, would let a stray beat into the
+       queue.
+     - none, equivalent for every input that keeps to the interface
+   * - E4
+     - none
+     - Mutant 31. The phase-detect flag latched at a frame end is stuck at 1, so a frame without a new
+       sample counts as fresh.
+     - None needed. The flag differs only when no sample was fresh, and then the same edge latches a
+       sample of 0. The trailer decision takes conf = 0 from it, the fusion term is 0 and Pf = Phc
+       whether or not the sample is used. The flag reaches nothing else.
+     - rules check (the latched flag equals the fresh flag at the last frame end), fault
+       ``tracker_latched_fresh``
+   * - E5
+     - none
+     - Mutant 94. The write condition of tile r3_l0's coring register is stuck at 1, so it loads at
+       every ``cfg_address`` of 11.
+     - None needed. The loader drives address 11 only in the coring write of each band, band 3 last,
+       and rests at address 0 afterwards, so band 3 ends each run with its own level. Between those
+       writes the loader is busy and no measured frame runs. Planted in every tile, the change leaves
+       bands 0 to 2 with band 3's level, and 10 of the 12 testbench runs fail on it.
+     - rules check (a tile setting changes only at a write to its address or at reset), faults
+       ``tile_coring_write`` and ``tile_coring_write_ports``

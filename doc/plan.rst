@@ -273,6 +273,10 @@ if placed timing needs one. The read and write of one span are 2 cycles apart, l
 span spacing, so the single SRAM port does not see two accesses in one cycle. The tile holds its span
 sum until its next span end, which is always later than the lane sum's pass.
 
+The span flags travel beside the data through a delay line of 12 stages between the tile input
+register and the span accumulator. A tile reset clears every stage, so no flag is left in the line at
+the edge after a reset edge.
+
 Tap count
 ~~~~~~~~~
 
@@ -373,6 +377,9 @@ after a reset let the tiles' own reset pipeline release first. A copy while the 
 restarts it from band 0. Settings act at once on data in flight, so the loader writes only while the
 band pipelines are idle, which holds because a copy comes only at a frame-end event or before the first
 frame, and a frame that starts while the loader is busy is not measured.
+
+A tile setting changes only at an edge where the band's ``cfg_write`` is high and ``cfg_address``
+names that setting, or at a tile reset. The addresses and data of the other bands' writes pass it by.
 
 
 Statistics stream
@@ -508,7 +515,8 @@ the sample register (disparity and confidence) and sets the fresh flag. At every
 dropped or not, the sample register and the fresh flag are latched for the tracker and the fresh flag
 is cleared. The tracker takes disp, conf and pd_fresh from that latch as it stands when the trailer
 passes. ``PD_SAMPLE`` reads the latched
-sample, or 0 if it was not fresh.
+sample, or 0 if it was not fresh. The latched flag holds until the next frame-end event and is 0
+after a core reset.
 
 
 Clocks and modes
@@ -547,7 +555,8 @@ and a gated tile can always be woken. A band's enable changes only with a copy, 
 at a frame-end event, when all spans of the frame have been written, or before the first frame. A
 gated tile therefore holds no span flag or sum that its record unit still expects. The loader's writes
 open the gate of every band, so a disabled band also takes the active settings, and a band that
-becomes enabled holds them before its first measured frame.
+becomes enabled holds them before its first measured frame. With ``band_enable_q`` and ``scan_en``
+low, the tile clock pulses only at edges where ``cfg_write_q`` or ``rst_q`` is high.
 
 
 Resets

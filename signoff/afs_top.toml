@@ -150,3 +150,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops are swapped to scan flops and stitched into chains 16 to 19 during placement"
+
+# Each fault plants a survivor of the mutant check in every tile or in the tracker. In the place where
+# it survived none shows at a port, so the rules that check-rules binds into the testbench must catch
+# them. The coring fault also shows at the ports of bands 0 to 2.
+[[fault]]
+patch = "tests/faults/tile_gate_open.patch"
+command = "make check-rules"
+says = "tile clock pulsed with its band disabled"
+
+[[fault]]
+patch = "tests/faults/tile_flags_reset.patch"
+command = "make check-rules"
+says = "span flags not all clear after a tile reset"
+
+[[fault]]
+patch = "tests/faults/tile_coring_write.patch"
+command = "make check-rules"
+says = "coring changed"
+
+[[fault]]
+patch = "tests/faults/tracker_latched_fresh.patch"
+command = "make check-rules"
+says = "latched phase-detect flag"
+
+[[fault]]
+name = "tile_coring_write_ports"
+patch = "tests/faults/tile_coring_write.patch"
+fails = "bench"
