@@ -27,7 +27,7 @@ $(NETLIST_CELL_MODELS):
 	done
 	mv $@.tmp $@
 
-.PHONY: check-latency check-reset-x check-slvt check-scan
+.PHONY: check-latency check-reset-x check-slvt check-scan check-rules
 
 # latency probe
 LATENCY_LIMIT ?= 24
@@ -47,6 +47,10 @@ check-latency:
 # RESET_X_FILES="top.v tile.v $(NETLIST_CELL_MODELS) $(SRAM_MODEL)".
 RESET_X_FILES ?= $(CHECKS_RTL) $(RTL_CELL_MODELS) $(SRAM_MODEL)
 RESET_X_LOG = $(CHECKS_BUILD)/reset_x/simulation.log
+
+# The bench runs a frame, so it takes the plain SRAM model of tb/. The kit's model ORs each write
+# into the old word, and the records would keep the unknown contents of a memory never cleared.
+check-reset-x: SRAM_MODEL = tb/fakeram_256x64.sv
 
 check-reset-x: $(filter $(NETLIST_CELL_MODELS),$(RESET_X_FILES))
 	mkdir -p $(CHECKS_BUILD)/reset_x
@@ -98,3 +102,30 @@ check-scan: $(SCAN_BUILD)/liberty_cells.v
 	status=$$?; \
 	tail -n 30 $(SCAN_LOG); \
 	test $$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_LOG)
+
+# internal rules of the tile and the tracker, bound into the testbench
+# The sign-off bench may not reach inside the design, so these binds run here on the RTL, with the
+# plain SRAM model of tb/ because the kit's model ORs each write into the old word.
+RULES_TESTS ?= workload random commit backpressure phase_detect bands windows saturation registers \
+  resets reset_cycles overrun
+RULES_BUILD = $(CHECKS_BUILD)/rules
+
+check-rules:
+	mkdir -p $(RULES_BUILD)
+	@status=0; \
+	for test in $(RULES_TESTS); do \
+	  log=$(RULES_BUILD)/$$test.log; \
+	  $(POPPY) sim --threads $(CHECKS_THREADS) -nospecify --top afs_tb \
+	    $(CHECKS_RTL) $(RTL_CELL_MODELS) tb/fakeram_256x64.sv tb/afs_tb.sv tb/afs_rules.sv \
+	    +test=$$test > $$log 2>&1; \
+	  run=$$?; \
+	  if [ $$run -eq 0 ] && [ "$$(grep -v '^warning' $$log | tail -n 1)" = "BENCH PASS" ] \
+	    && ! grep -q '^ERROR' $$log; then \
+	    echo "test=$$test passed"; \
+	  else \
+	    echo "RULES FAIL: test=$$test, exit $$run, log $$log"; \
+	    grep -m 5 -i 'error' $$log || grep -v '^warning' $$log | tail -n 5; \
+	    status=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0 && echo "RULES PASS"
