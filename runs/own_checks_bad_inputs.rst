@@ -1,0 +1,182 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks was run once on the judged layouts and once or more on an input
+that it must reject. The checks ran in a clone of 5916cac whose ``build/`` linked the results of the
+judged build of c6f2d82 (both levels, routed, SIGNOFF PASS). The edited copies were made at run time
+in a scratch folder, called ``bad/`` below, and were not kept. The flat timing and the CI placement
+checks were run as the commands of their recipes, outside make, because their make targets would
+first remake the layout. A failed recipe makes ``make`` stop with status 2, and a script run alone
+returns 1.
+
+Every bad input was rejected. The first version of the four-state reset bench passed a tile netlist
+whose reset capture register takes a constant 0, so that no tile is ever reset. It watched only the
+top's outputs through reset, idle and three register accesses and ran no frame, and the loader writes
+the tiles' settings again after every core reset, so the state of a tile reached none of the outputs
+that it watched (``shift[0]``, ``threshold[0]`` and ``in_span_delay[10]`` of ``u_tile_r0_l0`` were known
+by the end of the run in a probed copy of the bench).
+
+The bench now also sets a grid of two windows, the filter of every band and the tracker, commits,
+runs one frame of four lines of 24 beats, and checks the packet of 10 beats, the lens position,
+``STATUS`` and ``irq`` after it. A frame alone does not catch the tied reset, and that version of the
+bench passed the bad tile netlist too. In a probed copy the lane sums of all sixteen tiles were still
+unknown after the loader's run that follows the core reset, but the loader's run after the commit
+clocked every tile long enough to flush it before the frame, and every output of the top stayed
+known. The bench therefore also watches the lane sum outputs of every tile, which catches the tied
+reset from the first edge checked. It takes the plain SRAM model of ``tb/`` in place of the kit's,
+because the kit's model ORs each write into the old word. With it the records kept the unknown
+contents of the memory, and ``stat_data`` was unknown on every record beat of a first RTL run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 20 26 5 15
+
+   * - Check
+     - Bad input
+     - Command
+     - Printed on the bad input
+     - Exit
+     - Good run
+   * - latency probe
+     - limit below the measured latency
+     - ``make check-latency LATENCY_LIMIT=20``
+     - ``band 0: window 0 written 21 cycles after its last beat``
+       ``LATENCY FAIL: 0 errors, 2979 writes late, latency 21 cycles, limit 20``
+     - 2
+     - ``FIGURE latency_cycles 21``, ``LATENCY PASS``, exit 0
+   * - latency probe
+     - RTL copy with four register stages on the pixel inputs ahead of ``u_pixel_input``
+     - ``make check-latency CHECKS_RTL="bad/rtl_deep/afs_pkg.sv ..."``
+     - ``FIGURE latency_cycles 25``
+       ``LATENCY FAIL: 0 errors, 2979 writes late, latency 25 cycles, limit 24``
+     - 2
+     - as above
+   * - four-state reset run
+     - top netlist copy with the reset inputs of the two gates in front of the readout's
+       ``stat_valid`` and ``stat_last`` registers tied to ``1'b0`` (sed on lines 103884 and
+       103887)
+     - ``make check-reset-x RESET_X_FILES="rtl/afs_pkg.sv bad/afs_top_readout_no_reset.v ..."``
+     - ``8645: stat_valid unknown at a clk edge``
+       ``RESET_X FAIL: 2319 unknown outputs or errors``
+     - 2
+     - ``checked 933 clk edges and 209 reg_clk edges``, ``RESET_X PASS``, exit 0
+   * - four-state reset run
+     - tile netlist copy with the D pin of ``rst_q`` tied to ``1'b0`` (line 47475)
+     - ``make check-reset-x RESET_X_FILES="... bad/afs_tile_no_reset.v ..."``
+     - ``10465: dut.u_tile_r2_l0 lane sum unknown at a clk edge`` (and the other 15 tiles)
+       ``RESET_X FAIL: 24008 unknown outputs or errors``
+     - 2
+     - ``checked 2665 clk edges and 603 reg_clk edges, the lane sums of 16 tiles, 10 statistics
+       beats``, ``RESET_X PASS``, exit 0
+   * - SLVT share
+     - limit below both measured shares
+     - ``make check-slvt SLVT_LIMIT=12``
+     - ``SLVT FAIL: afs_tile has 14.6% SLVT cells, limit 12%``
+       ``SLVT FAIL: afs_top has 12.8% SLVT cells, limit 12%``
+     - 2
+     - 14.6% in the tile, 12.8% in the top, ``SLVT PASS``, exit 0
+   * - SLVT share
+     - tile DEF copy with every LVT cell swapped to its SLVT twin (sed on ``COMPONENTS``)
+     - ``make check-slvt SLVT_FILES="bad/afs_tile_lvt_to_slvt.def build/afs_top/afs_top_final.def"``
+     - ``afs_tile 10590 5691 0 4899 46.3 11941 0``
+       ``SLVT FAIL: afs_tile has 46.3% SLVT cells, limit 32%``
+     - 2
+     - as above
+   * - scan shift
+     - tile chain list copy without its third line (``hist_beat[14]`` of chain 0)
+     - ``make check-scan SCAN_CHAIN_LISTS="afs_tile=bad/afs_tile_chains_missing.txt afs_top=..."``
+     - ``SCAN FAIL: ...: chain 0 differs from the netlist of u_tile_r0_l0 at flop 2, listed
+       hist_beat[29]$_DFF_P_, traced hist_beat[14]$_DFF_P_``
+     - 2
+     - ``chain 0: 1804 flops, 200 bits checked, 0 wrong`` (and 19 more), ``SCAN PASS``, exit 0
+   * - scan shift
+     - tile netlist copy with ``hist_beat[42]`` and ``hist_beat[14]`` swapped in chain 0 (three
+       ``SI`` pins rewired)
+     - ``make check-scan SCAN_NETLISTS="... bad/afs_tile_chain_swapped.v"``
+     - ``SCAN FAIL: ...: chain 0 differs from the netlist of u_tile_r0_l0 at flop 1, listed
+       hist_beat[42]$_DFF_P_, traced hist_beat[14]$_DFF_P_``
+     - 2
+     - as above
+   * - scan shift
+     - tile netlist copy with the ``SE`` pin of ``hist_beat[28]`` tied to ``1'b0``
+     - ``make check-scan SCAN_NETLISTS="... bad/afs_tile_scan_enable_cut.v"``
+     - ``chain 0: bit 0 read 0 at scan_out[0], expected 1``
+       ``SCAN FAIL: 4 of 20 chains``
+     - 2
+     - as above
+   * - flat timing
+     - copy of ``constraints/afs_top_func.sdc`` with the ``clk`` period cut from 909 to 880 ps
+     - recipe of ``afs_top-flat-timing`` with ``MODE_SDC`` on the copy
+     - ``Error: flat_timing.tcl, 55 flat timing of mode func misses setup at slow``
+       ``func slow setup -10.6 ps hold 24.7 ps``
+     - 1
+     - ``func slow setup 18.4 ps hold 24.7 ps``, setup and hold met in both modes, exit 0
+   * - floorplan and scan targets
+     - seven edited layouts and settings written by ``tests/floorplan/test_check_floorplan.py``
+       from the routed DEFs
+     - ``python3 tests/floorplan/test_check_floorplan.py --top-def ... --tile-def ... --tile-lef ...``
+     - ``PASS row 1 mirrored: exit 1`` (and six more, each with its ``MISS`` line)
+       ``BAD INPUTS CAUGHT``
+     - 1 each, 0 for the test
+     - ``make check-layout``: ``FLOORPLAN PASS``, exit 0
+   * - slice report
+     - tile DEF copy with ``u_fir.gen_group[0].tree_partial[0]`` moved from band 0 to the
+       slice region of band 3 (y 4.05 to 25.92 um)
+     - ``python3 scripts/slice_report.py bad/afs_tile_register_moved.def --lef ...`` (three LEFs
+       as in ``check-layout``)
+     - ``OUTSIDE u_fir.gen_group[0].tree_partial[0]$_DFF_P_ at (73.440, 25.920), planned
+       slice_tree_band0``
+       ``slice report: 1585 datapath registers, 1 outside their regions``
+     - 1
+     - ``slice report: 1585 datapath registers, 0 outside their regions``, exit 0
+   * - bump sources
+     - copy of ``signoff/afs_top.toml`` with the first VDD point moved from x = 18.7 to 26.7 um
+     - ``python3 scripts/bump_sources.py bad/afs_top_bump_moved.toml``
+     - ``BUMPS FAIL: the bump sources in bad/afs_top_bump_moved.toml differ from the bump map``
+     - 1
+     - ``make check-bumps``: ``BUMPS PASS``, exit 0
+   * - bump sources
+     - copy of ``signoff/afs_top.toml`` without the end marker line
+     - ``python3 scripts/bump_sources.py bad/afs_top_no_end_marker.toml``
+     - ``BUMPS FAIL: bad/afs_top_no_end_marker.toml holds 0 bump source blocks, not one``
+     - 1
+     - as above
+   * - CI placement checks, tile
+     - copy of ``constraints/afs_tile.sdc`` with ``sum_in_*`` written as ``sum_input_*``
+     - recipe of ``ci-tile-place`` on the tile's ``3_3_place_gp.odb`` with ``CHECK_SDC`` on the copy
+     - ``place check failed: constraint matches nothing: [WARNING STA-0366] port 'sum_input_*' not
+       found.``
+       ``place check failed: unconstrained: Warning: There are 59 input ports missing
+       set_input_delay.``
+     - 1
+     - ``place checks: 0 macros``, ``place checks: passed``, exit 0
+   * - CI placement checks, top
+     - copy of the top's ``3_5_place_dp.odb`` with ``u_sram_b1.u_memory`` moved down 24.84 um
+       onto ``u_sram_b0.u_memory``
+     - recipe of ``ci-top-place`` with ``CHECK_DB`` on the copy and ``CHECK_FEED=bumps``
+     - ``place check failed: macros u_sram_b0.u_memory and u_sram_b1.u_memory overlap``
+       ``place check failed: check_placement: DPL-0033``
+     - 1
+     - ``place checks: 20 macros``, ``place checks: passed``, exit 0
+
+The committed cases fail as they should: ``tests/cases/slvt/slvt_share_40.v`` gives ``SLVT FAIL:
+slvt_share_40 has 40.0% SLVT cells, limit 32%`` and ``tests/cases/slice/register_in_other_band.def``
+gives ``OUTSIDE u_fir.tree_sum[2]$_DFF_P_ at (69.120, 26.190), planned slice_tree_band2`` and
+``slice report: 4 datapath registers, 1 outside their regions``, each with exit 1. The first version
+of the slice case failed only because it held no ``slice_tree_band2`` region (``region missing``), so it
+now holds the four tree regions of the routed tile, and it passes with the register moved back into
+its region. The edited bump list is kept as ``tests/cases/bumps/vdd_bump_moved.toml``.
+
+The reset runs of the new bench were made in the working tree on top of 5916cac, with ``BUILD_DIR``
+on the judged build. The top netlist with the readout's resets tied still fails it, with ``8645:
+stat_valid unknown at a clk edge`` and ``RESET_X FAIL: 4470 unknown outputs or errors``, exit 2, and the
+RTL passes it. The run on the judged netlists took 1.5 to 1.6 s in the simulator with the first bench
+and 1.7 to 2.1 s with the new one (two runs each), and 6.2 to 6.5 s and 5.1 to 5.5 s through make,
+which first writes the cell models.
+
+The good scan run took 11 minutes, nearly all of it to build the bench. The trace of the chains
+passed on the netlist with a cut scan enable, which only the shift simulation caught. The CI
+placement checks read the judged build's placed databases and the final tile views, where CI uses
+views of its own tile at global placement. A first run of the top's placement checks read a database
+copy that had not been written and failed for that reason, so it is not counted. The
+equivalence proof of CI (``ci-tile-equiv``) and the checks of the sign-off command were not run.
