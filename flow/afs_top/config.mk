@@ -55,6 +55,9 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.50
+# Placement's timing repair runs while cells still spread over the tiles. Its buffers are not
+# kept, and the repair steps after legal placement and global route do that work instead.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_repair.tcl
 export TNS_END_PERCENT = 100

@@ -13,7 +13,7 @@ proc clock_leaves {net} {
       incr tiles
     } elseif {[$master isSequential]} {
       incr registers
-    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
       foreach output [[$iterm getInst] getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend leaves {*}[clock_leaves [$output getNet]]
