@@ -9,18 +9,19 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 SIGNOFF_THREADS ?= 8
-# for example --record, which writes the figures of the sign-off runs to runs/signoff.csv
-SIGNOFF_FLAGS ?=
+# The release bars leave nothing open. Add --record to write the figures of both runs to
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?= --release
 
 # Every level is rebuilt to GDS and judged by the sign-off command, then by the project's own
 # checks of what the command does not measure.
 SIGNOFF_STEPS = signoff-tile signoff-top check-latency check-reset-x check-slvt check-scan \
-	afs_top-flat-timing check-layout
+	afs_top-flat-timing check-clocks check-layout
 
 .PHONY: check-bumps ci signoff signoff-tile signoff-top check-layout model cases bench mutants early-tile early-top afs_tile-picture afs_top-flat-timing afs_top-picture
 
 # continuous integration
-CI_STEPS = model check-bumps mutants ci-tile-place ci-tile-equiv early-tile ci-floorplan early-top
+CI_STEPS = model check-bumps check-rules mutants ci-tile-place ci-tile-equiv early-tile ci-floorplan early-top
 
 ci:
 	bash scripts/run_steps.sh ci $(CI_STEPS)
@@ -74,6 +75,57 @@ afs_top-flat-timing: afs_top-final-def
 		> $(afs_top_FLAT_REPORTS)/$$mode.log 2>&1 || exit 1; \
 		cat $(afs_top_FLAT_REPORTS)/$$mode.summary.txt; \
 	done
+
+# clock arrivals at the register and macro clock pins of each level, one session a corner and mode
+# The flat level is the top with its tiles as routed netlists, so it loads no tile view. It runs in
+# OpenSTA, because openroad's hierarchical link leaves every net that enters a tile without the
+# tile's share of its parasitics.
+STA ?= sta
+CLOCKS_OUT ?= $(CHECKS_BUILD)/clocks
+CLOCKS_THREADS ?= 1
+CLOCKS_LEVELS ?= afs_tile afs_top flat
+CLOCKS_CORNERS ?= SS TT FF
+CLOCKS_SDC_DIR ?= $(CURDIR)/constraints
+clock_tile_views = $(BUILD_DIR)/afs_tile/views
+clock_libs = $(call orfs,$(1)) print-$$setting | sed -n "s/^$$setting: //p" | tr ' ' '\n'
+clocks_afs_tile = DESIGN=afs_tile NETLISTS=$(afs_tile_FINAL).v SPEF=$(afs_tile_FINAL).spef \
+	MODE_SDC=$(CLOCKS_SDC_DIR)/afs_tile.sdc CLOCKS=clk LIB_FILES="$$($(call clock_libs,afs_tile))"
+clocks_afs_top = DESIGN=afs_top NETLISTS=$(afs_top_FINAL).v SPEF=$(afs_top_FINAL).spef \
+	MODE_SDC=$(CLOCKS_SDC_DIR)/afs_top_$$mode.sdc CLOCKS="clk reg_clk" \
+	LIB_FILES="$$(TILE_VIEWS=$(clock_tile_views) $(call clock_libs,afs_top))"
+clocks_flat = DESIGN=afs_top NETLISTS="$(afs_tile_FINAL).v $(afs_top_FINAL).v" SPEF=$(afs_top_FINAL).spef \
+	BLOCK_SPEF=$(afs_tile_FINAL).spef MODE_SDC=$(CLOCKS_SDC_DIR)/afs_top_$$mode.sdc CLOCKS="clk reg_clk" \
+	LIB_FILES="$$(TILE_VIEWS=$(clock_tile_views) $(call clock_libs,afs_top) | grep -v '/afs_tile_[a-z]*\.lib$$')"
+
+.PHONY: check-clocks
+
+# The tile's SDC takes its mode from TIMING_MODE, which the top's SDCs leave unread.
+# Each level and corner runs in the background, its two modes one after the other.
+check-clocks:
+	mkdir -p $(CLOCKS_OUT)
+	rm -f $(CLOCKS_OUT)/*.txt $(CLOCKS_OUT)/*.log $(CLOCKS_OUT)/*.failed
+	$(foreach level,$(CLOCKS_LEVELS),for corner in $(CLOCKS_CORNERS); do ( \
+		case $$corner in (SS) setting=SLOW_LIB_FILES ;; (TT) setting=TYPICAL_LIB_FILES ;; (FF) setting=FAST_LIB_FILES ;; esac; \
+		for mode in func shift; do \
+			report=$(CLOCKS_OUT)/$(level).$$corner.$$mode; \
+			$(clocks_$(level)) LEVEL=$(level) CORNER=$$corner MODE=$$mode TIMING_MODE=$$mode CLOCK_REPORT=$$report \
+				$(STA) -no_splash -threads $(CLOCKS_THREADS) -exit flow/scripts/clock_arrivals.tcl > $$report.log 2>&1 \
+				|| touch $$report.failed; \
+		done ) & \
+	done;) \
+	wait; \
+	status=0; summaries=; \
+	for level in $(CLOCKS_LEVELS); do for corner in $(CLOCKS_CORNERS); do for mode in func shift; do \
+		report=$(CLOCKS_OUT)/$$level.$$corner.$$mode; \
+		if [ -e $$report.failed ]; then \
+			status=1; echo "CLOCKS FAIL: $$level at $$corner in $$mode, from $$report.log:"; tail -n 3 $$report.log; \
+		fi; \
+		if [ -s $$report.summary.txt ]; then summaries="$$summaries $$report.summary.txt"; \
+		else status=1; echo "CLOCKS FAIL: $$level at $$corner in $$mode wrote no summary"; fi; \
+	done; done; done; \
+	test -z "$$summaries" || awk 'FNR > 1 || NR == 1' $$summaries > $(CLOCKS_OUT)/summary.txt; \
+	test -z "$$summaries" || cat $(CLOCKS_OUT)/summary.txt; \
+	exit $$status
 
 # top through detailed placement for CI, on views of the CI tile
 # The gaps between tiles are kept free only once cells are legalized, so the top goes one step past global placement.

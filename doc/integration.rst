@@ -156,6 +156,200 @@ assumes the front end sits next to the west edge. Each input is modelled as driv
 asynchronous and carry no input delay. ``scan_en`` and ``test_mode`` are static in ``func``.
 
 
+Clock insertion
+---------------
+
+The port delays of section Port timing count from the mean arrival of their clock at the block's
+registers. The chip's clock tree must therefore drive each clock port ahead of the chip's own
+registers by that mean, the insertion delay of the block. The table gives the rise arrival of each
+clock at the register and macro clock pins with propagated clocks, counted from the clock edge at
+the input of the ``BUFx4_ASAP7_75t_R`` that drives the port in the constraints. The arrival at a pin
+is taken midway between its early and late arrival, which the derates of the constraints set about
+5% to either side, as for the port budgets. The skew is the latest arrival less the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 22 8 12 12 12 12
+
+   * - Level
+     - Clock
+     - Clock pins
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+     - Skew
+   * - ``afs_tile``
+     - ``clk``
+     - 1,802 registers
+     - SS
+     - 179.6 ps
+     - 183.5 ps
+     - 187.8 ps
+     - 8.2 ps
+   * - ``afs_tile``
+     - ``clk``
+     - 1,802 registers
+     - TT
+     - 124.5 ps
+     - 129.1 ps
+     - 133.2 ps
+     - 8.7 ps
+   * - ``afs_tile``
+     - ``clk``
+     - 1,802 registers
+     - FF
+     - 93.7 ps
+     - 98.7 ps
+     - 102.9 ps
+     - 9.2 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4,891 registers
+     - SS
+     - 412.7 ps
+     - 425.9 ps
+     - 454.3 ps
+     - 41.5 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4,891 registers
+     - TT
+     - 295.7 ps
+     - 307.7 ps
+     - 334.3 ps
+     - 38.7 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4,891 registers
+     - FF
+     - 229.6 ps
+     - 239.9 ps
+     - 266.7 ps
+     - 37.1 ps
+   * - ``afs_top``
+     - ``clk``
+     - 16 tile clock pins
+     - SS
+     - 240.5 ps
+     - 250.4 ps
+     - 259.2 ps
+     - 18.7 ps
+   * - ``afs_top``
+     - ``clk``
+     - 16 tile clock pins
+     - TT
+     - 174.6 ps
+     - 183.4 ps
+     - 195.1 ps
+     - 20.5 ps
+   * - ``afs_top``
+     - ``clk``
+     - 16 tile clock pins
+     - FF
+     - 137.3 ps
+     - 144.9 ps
+     - 157.5 ps
+     - 20.3 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4 SRAM clock pins
+     - SS
+     - 425.5 ps
+     - 429.9 ps
+     - 436.0 ps
+     - 10.6 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4 SRAM clock pins
+     - TT
+     - 313.2 ps
+     - 314.7 ps
+     - 317.5 ps
+     - 4.3 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4 SRAM clock pins
+     - FF
+     - 245.8 ps
+     - 248.1 ps
+     - 249.3 ps
+     - 3.5 ps
+   * - ``afs_top``
+     - ``reg_clk``
+     - 85 registers
+     - SS
+     - 75.8 ps
+     - 77.2 ps
+     - 78.5 ps
+     - 2.7 ps
+   * - ``afs_top``
+     - ``reg_clk``
+     - 85 registers
+     - TT
+     - 54.4 ps
+     - 55.6 ps
+     - 56.6 ps
+     - 2.2 ps
+   * - ``afs_top``
+     - ``reg_clk``
+     - 85 registers
+     - FF
+     - 42.3 ps
+     - 43.3 ps
+     - 44.3 ps
+     - 2.0 ps
+   * - flat
+     - ``clk``
+     - 33,723 registers
+     - SS
+     - 412.5 ps
+     - 426.2 ps
+     - 454.3 ps
+     - 41.8 ps
+   * - flat
+     - ``clk``
+     - 33,723 registers
+     - TT
+     - 294.3 ps
+     - 307.8 ps
+     - 334.3 ps
+     - 40.0 ps
+   * - flat
+     - ``clk``
+     - 33,723 registers
+     - FF
+     - 227.6 ps
+     - 240.2 ps
+     - 266.7 ps
+     - 39.1 ps
+
+``afs_tile`` is the tile alone, and ``afs_top`` is the top with each tile as its Liberty view, whose
+clock pin counts as a macro pin. The flat level is the top with its sixteen tiles as routed
+netlists, each with its own parasitics, so its ``clk`` registers include the 28,832 tile flops. Its
+SRAM and ``reg_clk`` figures equal those of ``afs_top``. The top's tree reaches the tile clock pins
+about 175 ps ahead of its own registers at SS, close to the tile's own insertion delay, so the tile
+flops fall inside the window of the top's registers.
+
+At every corner the latest ``clk`` register is ``u_broadcast.channel_data[25]``. The earliest is
+``u_reg_file.act_coefficient[84]`` in the top alone (``act_coefficient[73]`` at TT and FF), and the
+FIR flop ``u_fir.gen_coef[5].product_low[14]`` of tile ``u_tile_r2_l0`` across the hierarchy
+(``u_tile_r2_l1`` at FF). In the tile alone that FIR flop is the earliest too, and the latest is
+``cfg_data_q[11]`` at SS and ``u_fir.hist_pixels[183]`` at TT and FF. The ``reg_clk`` registers
+span from ``u_reg_bridge.request_wdata_q[1]`` to ``u_reg_bridge.request_wdata_q[21]``.
+
+Modes ``func`` and ``shift`` give the same arrival at every pin, because they differ only in case
+analysis and clock periods. Both modes define both clocks, and neither ``scan_en`` nor ``test_mode``
+stops a clock, so every register and macro clock pin must see its clock in both modes.
+``make check-clocks`` fails on a pin that has none, and on a missing input.
+
+The figures come from ``make check-clocks`` on the layouts of the ``make signoff`` run of commit
+c6f2d82. It reads each level's routed netlist and extracted parasitics (``6_final.v`` and
+``6_final.spef``) in OpenSTA, one corner and mode a session, with the libraries of the flow's
+corners and the tile views of that run. The sign-off command extracts the parasitics afresh, and its
+report of that run puts the top's mean ``clk`` arrival 4.5 to 4.6 ps later (430.4 ps at SS)
+and the tile's and ``reg_clk``'s within 1.1 ps.
+
 Scan
 ----
 
