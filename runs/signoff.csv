@@ -17,16 +17,16 @@ afs_tile,wire_length_um,53795.3
 afs_top,bench_blank_work_cycles,89
 afs_top,bench_cycles,20958
 afs_top,bench_pixels_per_kilocycle,4000
-afs_top,cell_area_um2,4793.51
+afs_top,cell_area_um2,3919.02
 afs_top,core_area_um2,86564.2
 afs_top,die_area_um2,90091.4
 afs_top,excepted_endpoints,336
 afs_top,exceptions,14
-afs_top,hold_slack_ns,0.010254
+afs_top,hold_slack_ns,0.00598
 afs_top,max_delays_ns,0.909
 afs_top,period_ns,0.909
-afs_top,power_mw,115.366
-afs_top,setup_slack_ns,0.021718
+afs_top,power_mw,114.292
+afs_top,setup_slack_ns,0.043127
 afs_top,synth_cells,21395
 afs_top,timed_endpoints,24919
-afs_top,wire_length_um,381092
+afs_top,wire_length_um,370027
