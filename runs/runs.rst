@@ -131,3 +131,43 @@ that stock blocks show, and area is the placed cell area without fill and taps.
      - 0
      - 0
      - 4,794
+   * - ``afs_top``, hold trim after global route (``build/signoff/afs_top.e2``, c166253)
+     - routed, GDS, slack, electrical and clocks
+     - +46.4
+     - 0
+     - +10.4
+     - 0
+     - 0
+     -
+   * - ``afs_top``, trim, crosstalk buffering off, placement keeps no repair (``afs_top.e3``)
+     - routed, GDS, slack, electrical and clocks
+     - +43.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 3,919
+   * - ``afs_top``, as ``afs_top.e3`` with a hold margin of 15 ps (``afs_top.e4``)
+     - routed, GDS, slack, electrical and clocks; electrical fails (slew 324.1 ps on 8 pins)
+     - +38.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     -
+   * - ``afs_top``, as ``afs_top.e3`` with a 20% slew margin (flat timing only)
+     - routed, GDS, flat timing misses setup by 13.7 ps
+     - -13.7
+     -
+     - +8.2
+     - 0
+     - 0
+     -
+   * - ``afs_top``, layout of 530f3c2, same as ``afs_top.e3`` (``build/signoff/afs_top.release``)
+     - routed, GDS, whole sign-off with ``--release``; SIGNOFF PASS, 31 checks
+     - +43.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 3,919
