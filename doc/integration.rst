@@ -207,148 +207,198 @@ is taken midway between its early and late arrival, which the derates of the con
      - ``clk``
      - 4,891 registers
      - SS
-     - 412.7 ps
-     - 425.9 ps
-     - 454.3 ps
-     - 41.5 ps
-   * - ``afs_top``
-     - ``clk``
-     - 4,891 registers
-     - TT
-     - 295.7 ps
-     - 307.7 ps
-     - 334.3 ps
-     - 38.7 ps
-   * - ``afs_top``
-     - ``clk``
-     - 4,891 registers
-     - FF
-     - 229.6 ps
-     - 239.9 ps
-     - 266.7 ps
-     - 37.1 ps
+     - 407.6 ps
+     - 418.6 ps
+     - 436.0 ps
+     - 28.5 ps
    * - ``afs_top``
      - ``clk``
      - 16 tile clock pins
      - SS
-     - 240.5 ps
-     - 250.4 ps
-     - 259.2 ps
-     - 18.7 ps
+     - 246.9 ps
+     - 262.0 ps
+     - 274.5 ps
+     - 27.5 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4 SRAM clock pins
+     - SS
+     - 427.9 ps
+     - 433.6 ps
+     - 441.5 ps
+     - 13.6 ps
+   * - ``afs_top``
+     - ``reg_clk``
+     - 85 registers
+     - SS
+     - 70.9 ps
+     - 71.7 ps
+     - 72.6 ps
+     - 1.7 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4,891 registers
+     - TT
+     - 290.8 ps
+     - 299.6 ps
+     - 310.5 ps
+     - 19.7 ps
    * - ``afs_top``
      - ``clk``
      - 16 tile clock pins
      - TT
-     - 174.6 ps
-     - 183.4 ps
-     - 195.1 ps
+     - 175.4 ps
+     - 189.5 ps
+     - 198.8 ps
+     - 23.5 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4 SRAM clock pins
+     - TT
+     - 306.4 ps
+     - 311.2 ps
+     - 317.6 ps
+     - 11.2 ps
+   * - ``afs_top``
+     - ``reg_clk``
+     - 85 registers
+     - TT
+     - 49.6 ps
+     - 50.5 ps
+     - 51.5 ps
+     - 1.9 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4,891 registers
+     - FF
+     - 221.9 ps
+     - 232.2 ps
+     - 240.7 ps
+     - 18.8 ps
+   * - ``afs_top``
+     - ``clk``
+     - 16 tile clock pins
+     - FF
+     - 135.7 ps
+     - 148.6 ps
+     - 156.2 ps
      - 20.5 ps
    * - ``afs_top``
      - ``clk``
-     - 16 tile clock pins
-     - FF
-     - 137.3 ps
-     - 144.9 ps
-     - 157.5 ps
-     - 20.3 ps
-   * - ``afs_top``
-     - ``clk``
-     - 4 SRAM clock pins
-     - SS
-     - 425.5 ps
-     - 429.9 ps
-     - 436.0 ps
-     - 10.6 ps
-   * - ``afs_top``
-     - ``clk``
-     - 4 SRAM clock pins
-     - TT
-     - 313.2 ps
-     - 314.7 ps
-     - 317.5 ps
-     - 4.3 ps
-   * - ``afs_top``
-     - ``clk``
      - 4 SRAM clock pins
      - FF
-     - 245.8 ps
-     - 248.1 ps
-     - 249.3 ps
-     - 3.5 ps
-   * - ``afs_top``
-     - ``reg_clk``
-     - 85 registers
-     - SS
-     - 75.8 ps
-     - 77.2 ps
-     - 78.5 ps
-     - 2.7 ps
-   * - ``afs_top``
-     - ``reg_clk``
-     - 85 registers
-     - TT
-     - 54.4 ps
-     - 55.6 ps
-     - 56.6 ps
-     - 2.2 ps
+     - 237.7 ps
+     - 242.0 ps
+     - 247.4 ps
+     - 9.7 ps
    * - ``afs_top``
      - ``reg_clk``
      - 85 registers
      - FF
-     - 42.3 ps
-     - 43.3 ps
-     - 44.3 ps
+     - 37.9 ps
+     - 38.9 ps
+     - 40.0 ps
      - 2.0 ps
    * - flat
      - ``clk``
      - 33,723 registers
      - SS
-     - 412.5 ps
-     - 426.2 ps
-     - 454.3 ps
-     - 41.8 ps
+     - 407.6 ps
+     - 435.2 ps
+     - 454.6 ps
+     - 47.0 ps
+   * - flat
+     - ``clk``
+     - 4 SRAM clock pins
+     - SS
+     - 427.9 ps
+     - 433.6 ps
+     - 441.5 ps
+     - 13.6 ps
+   * - flat
+     - ``reg_clk``
+     - 85 registers
+     - SS
+     - 70.9 ps
+     - 71.7 ps
+     - 72.6 ps
+     - 1.7 ps
    * - flat
      - ``clk``
      - 33,723 registers
      - TT
-     - 294.3 ps
-     - 307.8 ps
-     - 334.3 ps
-     - 40.0 ps
+     - 290.8 ps
+     - 311.8 ps
+     - 327.4 ps
+     - 36.6 ps
+   * - flat
+     - ``clk``
+     - 4 SRAM clock pins
+     - TT
+     - 306.4 ps
+     - 311.2 ps
+     - 317.6 ps
+     - 11.2 ps
+   * - flat
+     - ``reg_clk``
+     - 85 registers
+     - TT
+     - 49.6 ps
+     - 50.5 ps
+     - 51.5 ps
+     - 1.9 ps
    * - flat
      - ``clk``
      - 33,723 registers
      - FF
-     - 227.6 ps
-     - 240.2 ps
-     - 266.7 ps
-     - 39.1 ps
+     - 221.9 ps
+     - 242.3 ps
+     - 255.8 ps
+     - 34.0 ps
+   * - flat
+     - ``clk``
+     - 4 SRAM clock pins
+     - FF
+     - 237.7 ps
+     - 242.0 ps
+     - 247.4 ps
+     - 9.7 ps
+   * - flat
+     - ``reg_clk``
+     - 85 registers
+     - FF
+     - 37.9 ps
+     - 38.9 ps
+     - 40.0 ps
+     - 2.0 ps
 
 ``afs_tile`` is the tile alone, and ``afs_top`` is the top with each tile as its Liberty view, whose
 clock pin counts as a macro pin. The flat level is the top with its sixteen tiles as routed
 netlists, each with its own parasitics, so its ``clk`` registers include the 28,832 tile flops. Its
 SRAM and ``reg_clk`` figures equal those of ``afs_top``. The top's tree reaches the tile clock pins
-about 175 ps ahead of its own registers at SS, close to the tile's own insertion delay, so the tile
-flops fall inside the window of the top's registers.
+about 157 ps ahead of its own registers at SS, a little less than the tile's own insertion delay, so
+the tile flops lie at the late end of the flat window and move its mean 16.6 ps later than the top's.
+The port budgets count from the mean of the top's own registers.
 
-At every corner the latest ``clk`` register is ``u_broadcast.channel_data[25]``. The earliest is
-``u_reg_file.act_coefficient[84]`` in the top alone (``act_coefficient[73]`` at TT and FF), and the
-FIR flop ``u_fir.gen_coef[5].product_low[14]`` of tile ``u_tile_r2_l0`` across the hierarchy
-(``u_tile_r2_l1`` at FF). In the tile alone that FIR flop is the earliest too, and the latest is
-``cfg_data_q[11]`` at SS and ``u_fir.hist_pixels[183]`` at TT and FF. The ``reg_clk`` registers
-span from ``u_reg_bridge.request_wdata_q[1]`` to ``u_reg_bridge.request_wdata_q[21]``.
+At every corner the latest ``clk`` register of the flat level is ``u_fir.hist_pixels[183]`` of tile
+``u_tile_r0_l0``, and in the top alone ``u_broadcast.tile_cfg_data[52]`` (SS, TT) or
+``u_record_b3.memory_write_data[43]`` (FF). The earliest is ``u_tracker.smooth[37]`` at SS and
+``u_pixel_input.frame_count[0]`` at TT and FF. In the tile alone ``u_fir.gen_coef[5].product_low[14]``
+is the earliest, and the latest is ``cfg_data_q[11]`` at SS and ``u_fir.hist_pixels[183]`` at TT and
+FF. The ``reg_clk`` registers span from ``u_reg_bridge.reg_rdata[25]`` to the second stage of the
+register-side reset synchronizer.
 
 Modes ``func`` and ``shift`` give the same arrival at every pin, because they differ only in case
 analysis and clock periods. Both modes define both clocks, and neither ``scan_en`` nor ``test_mode``
 stops a clock, so every register and macro clock pin must see its clock in both modes.
 ``make check-clocks`` fails on a pin that has none, and on a missing input.
 
-The figures come from ``make check-clocks`` on the layouts of the ``make signoff`` run of commit
-c6f2d82. It reads each level's routed netlist and extracted parasitics (``6_final.v`` and
-``6_final.spef``) in OpenSTA, one corner and mode a session, with the libraries of the flow's
-corners and the tile views of that run. The sign-off command extracts the parasitics afresh, and its
-report of that run puts the top's mean ``clk`` arrival 4.5 to 4.6 ps later (430.4 ps at SS)
-and the tile's and ``reg_clk``'s within 1.1 ps.
+The figures come from ``make check-clocks`` in the ``make signoff`` run of commit 1302ad3. It reads
+each level's routed netlist and extracted parasitics (``6_final.v`` and ``6_final.spef``) in
+OpenSTA, one corner and mode a session, with the libraries of the flow's corners and the tile views
+of that run. The sign-off command extracts the parasitics afresh, and its report of that run puts
+the top's mean ``clk`` arrival at 425.7 ps at SS, 7.1 ps later than the table, and ``reg_clk``'s
+within 0.4 ps.
 
 Scan
 ----

@@ -1,12 +1,13 @@
 make signoff on a clean checkout
 ================================
 
-``make signoff FLOW_THREADS=4 SIGNOFF_THREADS=5 CHECKS_THREADS=3 SIGNOFF_FLAGS=--record`` ran in a
-fresh clone of commit c6f2d82 with an empty ``build/``. It synthesized and laid out both levels,
-wrote the tile's views, judged the tile and then the top with the sign-off command, and ran the
-project's own checks. Every step passed, in 71 minutes beside a CI run. An earlier run on a clone
-of 5d139c3, which differs only in the testbench's check of a late register acknowledge, took 58
-minutes and gave the same figures and the same top layout (the final DEF's SHA-256 matched).
+``make signoff FLOW_THREADS=4 SIGNOFF_THREADS=5`` ran in a fresh clone of commit 1302ad3 with an
+empty ``build/``, placed beside the working copy so that the sign-off command's ``lock`` check had
+the locked limits to compare. ``make signoff`` runs the sign-off command with ``--release``. It
+synthesized and laid out both levels, wrote the tile's views, judged the tile and then the top, and
+ran the project's own checks. Every step passed, in 95 minutes, beside a CI run and two runs of the
+drc check alone. The top's final DEF is byte-identical to that of the working copy's build of
+530f3c2, whose whole ``--release`` run also passed (``build/signoff/afs_top.release``).
 
 .. list-table::
    :header-rows: 1
@@ -15,47 +16,55 @@ minutes and gave the same figures and the same top layout (the final DEF's SHA-2
    * - Step
      - Result
    * - ``signoff-tile``
-     - SIGNOFF PASS afs_tile: 25 passed
+     - SIGNOFF PASS afs_tile: 28 passed (release)
    * - ``signoff-top``
-     - SIGNOFF PASS afs_top: 28 passed
+     - SIGNOFF PASS afs_top: 31 passed (release)
    * - ``check-latency``
      - LATENCY PASS, 21 cycles against 24
    * - ``check-reset-x``
-     - RESET_X PASS on the routed netlists of both levels
+     - RESET_X PASS on the routed netlists of both levels, with a frame and the tiles' lane sums
+       watched
    * - ``check-slvt``
-     - 14.6% in the tile, 12.8% in the top, against 32%
+     - 14.6% in the tile, 7.4% in the top, against 32%
    * - ``check-scan``
      - SCAN PASS, 20 chains, 200 bits each, none wrong
    * - ``afs_top-flat-timing``
-     - setup +18.4 ps, hold +8.9 ps over both modes and corners
+     - setup +22.2 ps, hold +4.8 ps over both modes and corners
+   * - ``check-clocks``
+     - every register and macro clock pin clocked at every level, corner and mode
    * - ``check-layout``
      - FLOORPLAN PASS, slice report 1,585 of 1,585
 
 From the top's sign-off log::
 
-    PASS  slack        36 of 36 items passed, 191 s
-    PASS  ir           2 of 2 items passed, 958 s
-    PASS  mutants      2 of 2 items passed, 2635 s
-    PASS  drc          3 of 3 items passed, 2816 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 284 s
+    PASS  ir           2 of 2 items passed, 1108 s
+    PASS  mutants      2 of 2 items passed, 2999 s
+    PASS  drc          3 of 3 items passed, 3400 s
     PASS  levels       1 of 1 items passed, 0 s
-    SIGNOFF PASS afs_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 126 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS afs_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
-    pass drop/VDD: 1.7124 % (at most 2), 12 mV at u_sram_b0.u_memory (453.644, 25.488)
-    pass drop/VSS: 1.6906 % (at most 2), 11.8 mV at u_tile_r0_l3 (357.885, 15.16)
+    pass drop/VDD: 1.7133 % (at most 2), 12 mV at u_sram_b0.u_memory (453.644, 25.488)
+    pass drop/VSS: 1.688 % (at most 2), 11.8 mV at u_tile_r0_l3 (357.885, 15.16)
 
 From the flat timing of both levels::
 
-    func slow setup 18.4 ps hold 24.7 ps
-    func fast setup 216.6 ps hold 8.9 ps
-    shift slow setup 525.5 ps hold 24.7 ps
-    shift fast setup 729.6 ps hold 8.9 ps
+    func slow setup 22.2 ps hold 21.6 ps
+    func fast setup 212.7 ps hold 4.8 ps
+    shift slow setup 661.1 ps hold 21.6 ps
+    shift fast setup 791.9 ps hold 4.8 ps
 
-The worst flat setup path runs from ``pix_data[45]`` to its input register, and the worst hold
-path from ``scan_in[0]`` into the first tile of row 0 at the fast corner.
+The worst flat setup path lies inside every tile (``u_fir.gen_coef[7].product_low[20]``, the tile's
+own worst path), and the worst hold path runs from ``scan_in[1]`` into tile r0_l0 at the fast
+corner.
 
-The ``lock`` check had nothing to compare in the clone, which lies outside the project's own
-folder. It passed in the working copy's whole run of the same top layout (``build/signoff/afs_top``,
-built from 6e4b807 with an equal final DEF, whose only failure was the then missing
-``runs/signoff.csv`` row). The drc deck ran on
-188 of the top's 940 windows, the sign-off command's default sample. Each level's figures are in
-``runs/signoff.csv``, written by this run.
+The release bars compare each level's figures with ``runs/signoff.csv`` and do not write it. The
+top's figures moved with its new layout, so they were written first by a run of the sign-off command
+with ``--record`` and ``--only slack,power,size,placement,routing`` on the same layout. The drc deck
+ran on 188 of the top's 940 windows, the sign-off command's default sample. Runs of the drc check
+alone with ``--seed 2`` and ``--seed 3`` on the working copy's build of the same layout passed on two
+other draws of 188 windows.

@@ -171,3 +171,11 @@ that stock blocks show, and area is the placed cell area without fill and taps.
      - 0
      - 0
      - 3,919
+   * - ``make signoff`` with ``--release``, clean checkout of 1302ad3 (``runs/make_signoff.rst``)
+     - routed, GDS, whole sign-off of each level, own checks; SIGNOFF PASS twice
+     - +43.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 3,919
