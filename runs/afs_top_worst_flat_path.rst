@@ -54,8 +54,9 @@ The fix kept is a hook after global route (``flow/scripts/top_hold_trim.tcl``). 
 with less than 100 ps of setup slack and more than 35 ps of hold slack, and removes the hold
 buffers on their worst hold path one at a time, each only where it drives a single load and where
 the worst hold slack through it, over every path, exceeds the hold margin plus 15 ps by the
-buffer's own fast delay. In a top run of c6f2d82 with only this change (commit c166253, judged
-by the slack, electrical and clocks checks) it removed 62 buffers:
+buffer's own fast delay. In a top run of c6f2d82 with only this change (judged by the slack,
+electrical and clocks checks) it removed 62 buffers. That run took each buffer's fall delay alone;
+the hook as committed in c166253 takes the smaller of its rise and fall delays.
 
 .. list-table::
    :header-rows: 1
