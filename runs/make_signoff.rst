@@ -5,7 +5,7 @@ make signoff on a clean checkout
 empty ``build/``, placed beside the working copy so that the sign-off command's ``lock`` check had
 the locked limits to compare. ``make signoff`` runs the sign-off command with ``--release``. It
 synthesized and laid out both levels, wrote the tile's views, judged the tile and then the top, and
-ran the project's own checks. Every step passed, in 95 minutes, beside a CI run and two runs of the
+ran the project's own checks. Every step passed, in 95 minutes, beside a CI run and four runs of the
 drc check alone. The top's final DEF is byte-identical to that of the working copy's build of
 530f3c2, whose whole ``--release`` run also passed (``build/signoff/afs_top.release``).
 
@@ -66,5 +66,6 @@ The release bars compare each level's figures with ``runs/signoff.csv`` and do n
 top's figures moved with its new layout, so they were written first by a run of the sign-off command
 with ``--record`` and ``--only slack,power,size,placement,routing`` on the same layout. The drc deck
 ran on 188 of the top's 940 windows, the sign-off command's default sample. Runs of the drc check
-alone with ``--seed 2`` and ``--seed 3`` on the working copy's build of the same layout passed on two
-other draws of 188 windows.
+alone with ``--seed 2`` to ``--seed 5`` on the working copy's build of the same layout passed on four
+other draws of 188 windows (``build/signoff/afs_top.drc2`` to ``afs_top.drc5``). The draws may
+overlap, and windows that no draw took were not run.

@@ -21,9 +21,9 @@ RTL to GDS and gave SIGNOFF PASS with `--release` for `afs_tile` (28 checks) and
 Every figure below comes from that run of `make signoff` (95 minutes with 4 flow and 5
 sign-off threads, `runs/make_signoff.rst`), and both sign-off runs matched the figures recorded in
 `runs/signoff.csv`. The sign-off command ran the drc deck on 188 of the top's 940 windows, as it
-does by default. Runs of the drc check alone with `--seed 2` and `--seed 3` on the same
-top layout (a build of the working copy whose final DEF is byte-identical to the clean run's)
-passed too, each on another draw of 188 windows.
+does by default. Runs of the drc check alone with `--seed 2` to `--seed 5` on the same top
+layout (a build of the working copy whose final DEF is byte-identical to the clean run's) passed
+too, each on another draw of 188 windows.
 
 | target | limit | afs_tile | afs_top |
 |---|---|---|---|
@@ -76,8 +76,8 @@ paths, which had cost the pixel input paths about 200 ps of setup (`runs/afs_top
   specification states; `make check-rules` runs the testbench with those rules bound into the tiles
   and the tracker, and five planted faults, judged by the sign-off command, show that the rules
   catch them. The fifth, the readout fetch flag's reset, is argued equivalent for every legal input.
-- The drc deck ran on three draws of 188 of the top's 940 windows, which may overlap, so at most
-  564 windows were checked and the rest were not run.
+- The drc deck ran on five draws of 188 of the top's 940 windows (the default and seeds 2 to 5).
+  The draws may overlap, and windows that no draw took were not run.
 - No step checks crosstalk, with or without the layout tool's buffering against it.
 - The scan chain trace in `scripts/scan_chains.py` passed a netlist with a cut scan enable; only the
   shift simulation of `make check-scan` caught it (`runs/own_checks_bad_inputs.rst`).
