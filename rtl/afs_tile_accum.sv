@@ -5,6 +5,7 @@ module afs_tile_accum
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
   input  logic [1:0] lane,
   input  logic [SQUARE_BITS-1:0] energy,
   input  logic over,
@@ -34,6 +35,27 @@ module afs_tile_accum
   logic [SUM_ENERGY_BITS-1:0] chain_energy;
   logic [SUM_COUNT_BITS-1:0] chain_count;
 
+  logic [2:0] done_delay;
+  logic lane_enable;
+  logic acc_clk;
+  logic held_clk;
+  logic lane_clk;
+
+  // accumulator gates
+  afs_clock_gate u_gate_acc (
+    .clk(clk),
+    .enable(in_span),
+    .test_enable(test_enable),
+    .gated_clk(acc_clk)
+  );
+
+  afs_clock_gate u_gate_held (
+    .clk(clk),
+    .enable(in_span && span_last),
+    .test_enable(test_enable),
+    .gated_clk(held_clk)
+  );
+
   // span accumulator
   // The clear selects after the adder, so the late span flags do not pass through the carry chain.
   always_comb begin
@@ -43,19 +65,15 @@ module afs_tile_accum
     count_next = span_first ? TILE_COUNT_BITS'(over) : count_sum;
   end
 
-  always_ff @(posedge clk) begin
-    if (in_span) begin
-      acc_energy <= energy_next;
-      acc_count <= count_next;
-    end
+  always_ff @(posedge acc_clk) begin
+    acc_energy <= energy_next;
+    acc_count <= count_next;
   end
 
   // held span sum
-  always_ff @(posedge clk) begin
-    if (in_span && span_last) begin
-      held_energy <= energy_next;
-      held_count <= count_next;
-    end
+  always_ff @(posedge held_clk) begin
+    held_energy <= energy_next;
+    held_count <= count_next;
   end
 
   always_ff @(posedge clk) begin
@@ -74,12 +92,38 @@ module afs_tile_accum
 
   // The outputs are cleared while idle so that they never show a held sum that was not written since reset.
   always_ff @(posedge clk) begin
-    if (rst || !chain_valid) begin
+    if (rst) begin
       sum_out_valid <= 1'b0;
+    end else begin
+      sum_out_valid <= chain_valid;
+    end
+  end
+
+  // Every lane of a band sees the same span flags, so the sum from the west arrives one to three
+  // cycles after this tile's own span end. The gate opens for those cycles, for the cycle that
+  // clears the output after a sum, and for the reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_delay <= '0;
+    end else begin
+      done_delay <= {done_delay[1:0], acc_done};
+    end
+  end
+
+  assign lane_enable = rst || sum_out_valid || acc_done || done_delay != '0;
+
+  afs_clock_gate u_gate_lane (
+    .clk(clk),
+    .enable(lane_enable),
+    .test_enable(test_enable),
+    .gated_clk(lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    if (rst || !chain_valid) begin
       sum_out_energy <= '0;
       sum_out_count <= '0;
     end else begin
-      sum_out_valid <= 1'b1;
       sum_out_energy <= SUM_ENERGY_BITS'(held_energy) + chain_energy;
       sum_out_count <= SUM_COUNT_BITS'(held_count) + chain_count;
     end

@@ -4,6 +4,9 @@ module afs_tile_fir
   parameter int FIR_BITS = PIXEL_BITS + 1 + COEF_BITS + $clog2(COEFS)
 ) (
   input  logic clk,
+  input  logic test_enable,
+  input  logic history_enable,
+  input  logic [4:0] stage_enable,
   input  logic [1:0] lane,
   input  logic [BEAT_BITS-1:0] beat,
   input  logic [COEFS-1:0][COEF_BITS-1:0] coefficient,
@@ -31,10 +34,45 @@ module afs_tile_fir
   logic signed [FIR_BITS-1:0] final_sum;
   logic signed [FIR_BITS-1:0] tree_sum;
 
+  logic history_clk;
+  logic preadd_clk;
+  logic partial_clk;
+  logic tree_clk;
+
+  // Stage gates open for the value that the stage loads, so stage n takes stage_enable[n], the
+  // span flag of that value.
+  afs_clock_gate u_gate_history (
+    .clk(clk),
+    .enable(history_enable),
+    .test_enable(test_enable),
+    .gated_clk(history_clk)
+  );
+
+  afs_clock_gate u_gate_preadd (
+    .clk(clk),
+    .enable(stage_enable[0]),
+    .test_enable(test_enable),
+    .gated_clk(preadd_clk)
+  );
+
+  afs_clock_gate u_gate_partial (
+    .clk(clk),
+    .enable(stage_enable[3]),
+    .test_enable(test_enable),
+    .gated_clk(partial_clk)
+  );
+
+  afs_clock_gate u_gate_tree (
+    .clk(clk),
+    .enable(stage_enable[4]),
+    .test_enable(test_enable),
+    .gated_clk(tree_clk)
+  );
+
   // pixel history
   assign window = {beat, hist_pixels};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge history_clk) begin
     hist_pixels <= window[WINDOW_BITS-1 -: HISTORY_BITS];
   end
 
@@ -58,13 +96,29 @@ module afs_tile_fir
     logic [LOW_PRODUCT_BITS-1:0] product_low;
     logic signed [HIGH_PRODUCT_BITS-1:0] product_high;
     logic signed [FULL_BITS-1:0] product_sum;
+    logic product_clk;
+    logic sum_clk;
+
+    afs_clock_gate u_gate_product (
+      .clk(clk),
+      .enable(stage_enable[1]),
+      .test_enable(test_enable),
+      .gated_clk(product_clk)
+    );
+
+    afs_clock_gate u_gate_sum (
+      .clk(clk),
+      .enable(stage_enable[2]),
+      .test_enable(test_enable),
+      .gated_clk(sum_clk)
+    );
 
     if (i == HALF) begin : gen_center
-      always_ff @(posedge clk) begin
+      always_ff @(posedge preadd_clk) begin
         preadd_sum <= tap[HALF];
       end
     end else begin : gen_pair
-      always_ff @(posedge clk) begin
+      always_ff @(posedge preadd_clk) begin
         preadd_sum <= {1'b0, tap[i]} + {1'b0, tap[TAPS-1-i]};
       end
     end
@@ -74,12 +128,12 @@ module afs_tile_fir
     assign coefficient_low = coefficient[i][LOW_BITS-1:0];
     assign coefficient_high = coefficient[i][COEF_BITS-1 -: HIGH_BITS];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       product_low <= LOW_PRODUCT_BITS'(preadd_sum) * LOW_PRODUCT_BITS'(coefficient_low);
       product_high <= HIGH_PRODUCT_BITS'($signed({1'b0, preadd_sum})) * HIGH_PRODUCT_BITS'(coefficient_high);
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sum_clk) begin
       product_sum <= {product_high, LOW_BITS'(0)} + FULL_BITS'(product_low);
     end
 
@@ -101,7 +155,7 @@ module afs_tile_fir
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge partial_clk) begin
       tree_partial <= group_sum;
     end
 
@@ -116,7 +170,7 @@ module afs_tile_fir
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tree_clk) begin
     tree_sum <= final_sum;
   end
 

@@ -6,6 +6,7 @@ module afs_tile_flags #(
   input  logic in_span,
   input  logic span_first,
   input  logic span_last,
+  output logic [DELAY-1:0] in_span_line,
   output logic in_span_aligned,
   output logic span_first_aligned,
   output logic span_last_aligned
@@ -27,6 +28,7 @@ module afs_tile_flags #(
     end
   end
 
+  assign in_span_line = in_span_delay;
   assign in_span_aligned = in_span_delay[DELAY-1];
   assign span_first_aligned = span_first_delay[DELAY-1];
   assign span_last_aligned = span_last_delay[DELAY-1];

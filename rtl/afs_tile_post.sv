@@ -3,6 +3,8 @@ module afs_tile_post #(
   parameter int SQUARE_BITS = 31
 ) (
   input  logic clk,
+  input  logic test_enable,
+  input  logic [3:0] stage_enable,
   input  logic signed [FIR_BITS-1:0] filtered,
   input  logic [3:0] shift,
   input  logic [14:0] coring,
@@ -25,7 +27,9 @@ module afs_tile_post #(
   logic [VALUE_BITS-1:0] magnitude;
   logic cored;
   logic [VALUE_BITS-1:0] post_magnitude;
-  logic [2:0] post_over;
+  logic post_over_magnitude;
+  logic post_over_square;
+  logic post_over_energy;
 
   logic [HALF_BITS-1:0] magnitude_high;
   logic [HALF_BITS-1:0] magnitude_low;
@@ -33,6 +37,40 @@ module afs_tile_post #(
   logic [VALUE_BITS-1:0] post_square_cross;
   logic [VALUE_BITS-1:0] post_square_low;
   logic [SQUARE_BITS-1:0] post_energy;
+
+  logic value_clk;
+  logic magnitude_clk;
+  logic square_clk;
+  logic energy_clk;
+
+  // stage gates
+  afs_clock_gate u_gate_value (
+    .clk(clk),
+    .enable(stage_enable[0]),
+    .test_enable(test_enable),
+    .gated_clk(value_clk)
+  );
+
+  afs_clock_gate u_gate_magnitude (
+    .clk(clk),
+    .enable(stage_enable[1]),
+    .test_enable(test_enable),
+    .gated_clk(magnitude_clk)
+  );
+
+  afs_clock_gate u_gate_square (
+    .clk(clk),
+    .enable(stage_enable[2]),
+    .test_enable(test_enable),
+    .gated_clk(square_clk)
+  );
+
+  afs_clock_gate u_gate_energy (
+    .clk(clk),
+    .enable(stage_enable[3]),
+    .test_enable(test_enable),
+    .gated_clk(energy_clk)
+  );
 
   // round half up, shift, saturate
   always_comb begin
@@ -43,7 +81,7 @@ module afs_tile_post #(
     below_range = shifted[ROUND_BITS-1] && shifted[ROUND_BITS-2:VALUE_BITS-1] != '1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge value_clk) begin
     if (above_range) begin
       post_value <= 16'sh7fff;
     end else if (below_range) begin
@@ -59,9 +97,9 @@ module afs_tile_post #(
     cored = magnitude <= {1'b0, coring};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge magnitude_clk) begin
     post_magnitude <= cored ? '0 : magnitude;
-    post_over <= {post_over[1:0], !cored && magnitude > {1'b0, threshold}};
+    post_over_magnitude <= !cored && magnitude > {1'b0, threshold};
   end
 
   // square in two stages
@@ -69,17 +107,19 @@ module afs_tile_post #(
   assign magnitude_high = post_magnitude[VALUE_BITS-1 -: HALF_BITS];
   assign magnitude_low = post_magnitude[HALF_BITS-1:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge square_clk) begin
+    post_over_square <= post_over_magnitude;
     post_square_high <= (VALUE_BITS-1)'(magnitude_high * magnitude_high);
     post_square_cross <= magnitude_high * magnitude_low;
     post_square_low <= magnitude_low * magnitude_low;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
+    post_over_energy <= post_over_square;
     post_energy <= {post_square_high, VALUE_BITS'(0)} + SQUARE_BITS'({post_square_cross, 1'b0, HALF_BITS'(0)}) + SQUARE_BITS'(post_square_low);
   end
 
   assign energy = post_energy;
-  assign over = post_over[2];
+  assign over = post_over_energy;
 
 endmodule
