@@ -89,7 +89,7 @@ $(1)-views: $(1)-$(VIEW_TARGET)
 	done
 endef
 
-afs_tile_DONT_TOUCH = u_clock_gate.u_cell
+afs_tile_DONT_TOUCH = *.u_cell
 VIEW_SOURCE ?= 6_final.odb
 VIEW_TARGET ?= finish
 
