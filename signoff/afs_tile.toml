@@ -135,3 +135,8 @@ input_ns = [0.0, 2.5]
 name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 2.5]
+
+# release 1.1 power on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 3.70

@@ -151,6 +151,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops are swapped to scan flops and stitched into chains 16 to 19 during placement"
 
+# release 1.1 power on the workload at the typical corner, tiles and SRAMs included
+[[goal]]
+figure = "power_mw"
+max = 97
+
 # Each fault plants a survivor of the mutant check in every tile or in the tracker. In the place where
 # it survived none shows at a port, so the rules that check-rules binds into the testbench must catch
 # them. The coring fault also shows at the ports of bands 0 to 2.
