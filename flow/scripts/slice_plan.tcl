@@ -108,7 +108,9 @@ set row_height [[$site getSite] getHeight]
 set band_rows [expr {double([$core dy] / $row_height) / $::slice_bands}]
 
 set left [$core xMin]
+set column_left {}
 foreach column $columns {
+  dict set column_left $column $left
   set sites [expr {int(round([dict get $column_area $column] / $total * [$core dx] / $site_width))}]
   set right [expr {min([$core xMax], $left + $sites * $site_width)}]
   if {$column eq [lindex $columns end]} {
@@ -140,4 +142,69 @@ foreach column $columns {
       [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $top]]
   }
   set left $right
+}
+
+# clock gates
+# Each gate of a column's registers is fixed at the column's west edge, half way up the core, so
+# that its branch of the tree starts where the column's data enters. Gates of one column stack in
+# the rows next to it. The settings' gates have no column and are left to the placer.
+proc gate_column {gate} {
+  set columns {}
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    if {![[$sink getMaster] isSequential]} continue
+    set column [slice_column [string map {\\ {}} [$sink getName]]]
+    if {$column eq ""} { return "" }
+    if {[lsearch $columns $column] < 0} { lappend columns $column }
+  }
+  if {[llength $columns] != 1} { return "" }
+  return [lindex $columns 0]
+}
+
+proc row_is_free {block left bottom right top} {
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set rows [$block getRows]
+set middle_row [expr {[llength $rows] / 2}]
+set column_gates {}
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+  set column [gate_column $inst]
+  if {$column eq ""} {
+    puts "slice plan: gate [$inst getName] left to the placer"
+    continue
+  }
+  dict lappend column_gates $column $inst
+}
+
+dict for {column gates} $column_gates {
+  set step 0
+  foreach gate $gates {
+    set width [[$gate getMaster] getWidth]
+    set offset [expr {($step + 1) / 2 * (($step % 2) ? 1 : -1)}]
+    incr step
+    set row [lindex $rows [expr {$middle_row + $offset}]]
+    set row_left [[$row getBBox] xMin]
+    set bottom [[$row getBBox] yMin]
+    set x [expr {$row_left + int(ceil(double([dict get $column_left $column] - $row_left) / $site_width)) * $site_width}]
+    while {![row_is_free $block $x $bottom [expr {$x + $width}] [expr {$bottom + $row_height}]]} {
+      set x [expr {$x + $site_width}]
+    }
+    $gate setOrient [$row getOrient]
+    $gate setLocation $x $bottom
+    $gate setPlacementStatus FIRM
+    puts [format "slice plan: gate %-40s at the head of %-12s x %.3f, y %.3f um" [$gate getName] $column \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $bottom]]
+  }
 }
