@@ -168,6 +168,19 @@ early-top: ci-top-place
 	$(SIGNOFF) run signoff/afs_top.toml -j $(CI_THREADS) -D tile_views=build/ci/afs_tile/views \
 		--early build/ci/afs_top/afs_top_placed.def --out $(SIGNOFF_OUT)/afs_top.early
 
+# power of each level by kind of cell and by register group, from the sign-off run's power report
+CELL_LEFS = $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+.PHONY: power-groups
+
+power-groups:
+	for level in afs_tile afs_top; do \
+		$(PYTHON) scripts/power_groups.py --level $$level \
+			--netlist $(BUILD_DIR)/$$level/orfs/results/asap7/$$level/base/6_final.v \
+			--instances $(SIGNOFF_OUT)/$$level/power/instances.tsv $(foreach lef,$(CELL_LEFS),--lef $(lef)) || exit 1; \
+		echo; \
+	done
+
 # layout picture of the routed top
 afs_top-picture: afs_top-final-def
 	mkdir -p doc/images
