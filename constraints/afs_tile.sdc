@@ -37,6 +37,13 @@ if {![info exists ::env(TIMING_VIEW)]} {
 }
 set_load 5 [all_outputs]
 
+# data transitions
+# Slews are held to 150 ps, a sixth of the 909 ps period, which keeps cell tables off their coarse
+# last step (160 to 320 ps) and leaves room for crosstalk, which no step estimates. The limit is set
+# on the design because synthesis and OpenROAD's repair ignore one given per clock, and the clock
+# tree lies far inside it.
+set_max_transition 150 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -19,6 +19,13 @@ if {![info exists ::env(TIMING_VIEW)]} {
 }
 set_load 5 [all_outputs]
 
+# data transitions
+# Slews are held to 150 ps, a sixth of the period, which keeps cell tables off their coarse
+# last step (160 to 320 ps) and leaves room for crosstalk, which no step estimates. The limit is set
+# on the design because synthesis and OpenROAD's repair ignore one given per clock, and the clock
+# tree lies far inside it.
+set_max_transition 150 [current_design]
+
 # pixels
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 365 [get_ports pix_*]

@@ -19,6 +19,10 @@ if {![info exists ::env(TIMING_VIEW)]} {
 }
 set_load 5 [all_outputs]
 
+# data transitions
+# Shift mode keeps the functional mode's limit, because both modes time the same nets.
+set_max_transition 150 [current_design]
+
 # core ports and the clk chains
 # The tester drives every input and reads every output a quarter of the shift period from the edge.
 set core [at_mean_arrival clk]
