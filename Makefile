@@ -134,6 +134,15 @@ check-clocks:
 	test -z "$$summaries" || cat $(CLOCKS_OUT)/summary.txt; \
 	exit $$status
 
+# coupling share of the top's longest channel nets, a record from the parasitics and the DEF that
+# the top's sign-off read
+afs_top_SIGNOFF_DEF = $(shell sed -n 's/^def = "\(.*\)"$$/\1/p' signoff/afs_top.toml)
+
+.PHONY: coupling-ratio
+
+coupling-ratio:
+	$(PYTHON) scripts/coupling_ratio.py $(call signoff_spef,afs_top) $(afs_top_SIGNOFF_DEF)
+
 # top through detailed placement for CI, on views of the CI tile
 # The gaps between tiles are kept free only once cells are legalized, so the top goes one step past global placement.
 ci_tile_views = $(CI_BUILD)/afs_tile/views
