@@ -158,6 +158,32 @@ contents of the memory, and ``stat_data`` was unknown on every record beat of a 
        ``place check failed: check_placement: DPL-0033``
      - 1
      - ``place checks: 20 macros``, ``place checks: passed``, exit 0
+   * - coupling record
+     - copy of the top's sign-off SPEF cut after line 1,500,000, inside the net ``net13730``
+     - ``python3 scripts/coupling_ratio.py bad/SS_truncated.spef build/afs_top/afs_top_final.def``
+     - ``COUPLING FAIL: bad/SS_truncated.spef: ends inside net net13730, which has no *END``
+     - 1
+     - ``make coupling-ratio``: 2626 channel nets, ten listed, exit 0
+   * - coupling record
+     - copy of the SPEF without the ``*D_NET`` of ``net12348``, one of the ten nets listed
+     - as above, on ``bad/SS_without_net12348.spef``
+     - ``COUPLING FAIL: bad/SS_without_net12348.spef: no parasitics of 1 of the 10 nets, among them
+       net12348``
+     - 1
+     - as above
+   * - coupling record
+     - copy of the SPEF with its first ``*D_NET`` written as ``*R_NET``, a reduced net
+     - as above, on ``bad/SS_reduced_net.spef``
+     - ``COUPLING FAIL: bad/SS_reduced_net.spef:163520: cannot read this line in *PORTS: *R_NET *1
+       0.00341056``
+     - 1
+     - as above
+   * - coupling record
+     - no SPEF in the sign-off folder
+     - ``make coupling-ratio SIGNOFF_OUT=bad/signoff``
+     - ``COUPLING FAIL: [Errno 2] No such file or directory: 'bad/signoff/afs_top/parasitics/SS.spef'``
+     - 2
+     - as above
 
 The committed cases fail as they should: ``tests/cases/slvt/slvt_share_40.v`` gives ``SLVT FAIL:
 slvt_share_40 has 40.0% SLVT cells, limit 32%`` and ``tests/cases/slice/register_in_other_band.def``
@@ -180,6 +206,11 @@ placement checks read the judged build's placed databases and the final tile vie
 views of its own tile at global placement. A first run of the top's placement checks read a database
 copy that had not been written and failed for that reason, so it is not counted. The
 equivalence proof of CI (``ci-tile-equiv``) and the checks of the sign-off command were not run.
+
+The coupling record was run later, at 8beba77 in a working tree whose ``build/`` linked the top's
+routed DEF of the release 1.0 build, on the SPEF that the sign-off command extracted from it. Its
+bad copies were made in a scratch folder as well. A DEF cut short in its ``NETS`` section was also
+rejected (``COUPLING FAIL: bad/afs_top_truncated.def: NETS has no END``, exit 1).
 
 
 Hand-off checks
