@@ -28,6 +28,70 @@ proc clock_leaves {net} {
 }
 set leaves [clock_leaves [[$block findBTerm clk] getNet]]
 
+# tile clock branches
+# The tree builder leaves the tiles of lane 0, next to the clock port, on a branch two buffers
+# shorter than the other tiles', which clocked them about 120 ps early at the slow corner. A
+# buffer at a time is put ahead of each early branch until its tiles are within 20 ps of the
+# latest tile. A buffer adds about 33 ps, so a closer aim makes the branches overtake each other.
+proc tile_arrival {inst} {
+  get_property [get_pins [$inst getName]/clk] arrival_max_rise
+}
+
+set tile_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "afs_tile"} {
+    dict lappend tile_nets [[[$inst findITerm clk] getNet] getName] $inst
+  }
+}
+
+proc latest_tile {tile_nets} {
+  set latest 0
+  dict for {name tiles} $tile_nets {
+    set latest [expr {max($latest, [tile_arrival [lindex $tiles 0]])}]
+  }
+  return $latest
+}
+
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set added 0
+estimate_parasitics -placement
+set early [dict keys $tile_nets]
+while {[llength $early]} {
+  set latest [latest_tile $tile_nets]
+  set early {}
+  dict for {name tiles} $tile_nets {
+    if {[tile_arrival [lindex $tiles 0]] < $latest - 20.0} {
+      lappend early $name
+    }
+  }
+  foreach name $early {
+    if {$added >= 40} {
+      error "cts: tile clock branches still more than 20 ps apart after 40 buffers"
+    }
+    set tiles [dict get $tile_nets $name]
+    set net [[[lindex $tiles 0] findITerm clk] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_tile_$added]
+    set branch [odb::dbNet_create $block clknet_tile_$added]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach tile $tiles {
+      [$tile findITerm clk] connect $branch
+    }
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  estimate_parasitics -placement
+}
+dict for {name tiles} $tile_nets {
+  puts [format "cts: %s at %.1f ps" [join [lmap tile $tiles {$tile getName}] ", "] [tile_arrival [lindex $tiles 0]]]
+}
+puts "cts: $added buffers ahead of early tiles"
+
 # one leaf buffer for each SRAM
 # Each SRAM gets a copy of the leaf buffer nearest its clock pin, on that buffer's input net,
 # so that it is clocked at the depth of the register leaves without loading one of them.
