@@ -4,6 +4,7 @@ module afs_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -16,11 +17,19 @@ module afs_fifo #(
   logic [WIDTH-1:0]        entry_q [DEPTH];
   logic [POINTER_BITS:0]   write_pointer_q;
   logic [POINTER_BITS:0]   read_pointer_q;
+  logic                    storage_clk;
 
   // storage
   // every user bounds its own number of entries below the depth, and a push never finds the
   // fifo full.
-  always_ff @(posedge clk) begin
+  afs_clock_gate u_storage_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
     if (push) begin
       entry_q[write_pointer_q[POINTER_BITS-1:0]] <= push_data;
     end

@@ -3,6 +3,7 @@ module afs_readout
 (
   input  logic                 clk,
   input  logic                 core_rst,
+  input  logic                 scan_en,
 
   // frame events
   input  logic                 frame_start,
@@ -291,6 +292,7 @@ module afs_readout
   ) u_queue (
     .clk       (clk),
     .rst       (core_rst),
+    .scan_en   (scan_en),
     .push      (return_valid_q),
     .push_data ({return_kind_q, return_band_q, return_address_q, return_marked_q, return_data}),
     .pop       (queue_pop),

@@ -3,6 +3,7 @@ module afs_span_control
 (
   input  logic                 clk,
   input  logic                 core_rst,
+  input  logic                 scan_en,
 
   // active settings
   input  logic [BANDS-1:0]     act_band_enable,
@@ -259,6 +260,7 @@ module afs_span_control
     ) u_address_fifo (
       .clk       (clk),
       .rst       (core_rst),
+      .scan_en   (scan_en),
       .push      (last_q && act_band_enable[band]),
       .push_data ({first_line_span_q, address_q}),
       .pop       (address_pop[band]),
@@ -290,6 +292,7 @@ module afs_span_control
   ) u_pending_fifo (
     .clk       (clk),
     .rst       (core_rst),
+    .scan_en   (scan_en),
     .push      (frame_close),
     .push_data ({close_measured, close_error}),
     .pop       (fire),

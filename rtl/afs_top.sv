@@ -360,6 +360,7 @@ module afs_top
   afs_span_control u_span_control (
     .clk               (clk),
     .core_rst          (core_rst),
+    .scan_en           (scan_en),
     .act_band_enable   (act_band_enable),
     .act_x0            (act_x0),
     .act_wb            (act_wb),
@@ -935,6 +936,7 @@ module afs_top
   afs_readout u_readout (
     .clk               (clk),
     .core_rst          (core_rst),
+    .scan_en           (scan_en),
     .frame_start       (frame_start),
     .frame_end         (frame_end),
     .end_measured      (end_measured),
