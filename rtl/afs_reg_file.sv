@@ -3,6 +3,7 @@ module afs_reg_file
 (
   input  logic        clk,
   input  logic        core_rst,
+  input  logic        scan_en,
 
   // bridge access
   input  logic        access,
@@ -157,6 +158,14 @@ module afs_reg_file
   logic [7:0] status_clear;
   logic [7:0] irq_enable;
 
+  // clock gates
+  logic       pending_enable;
+  logic       active_enable;
+  logic       readout_enable;
+  logic       pending_clk;
+  logic       active_clk;
+  logic       readout_clk;
+
   // decode
   assign in_map = access_word[13:8] == 6'd0;
   assign word = access_word[7:0];
@@ -165,8 +174,37 @@ module afs_reg_file
   assign word_item = word[3:0];
   assign write_access = access && access_write && in_map;
 
+  // bank clocks
+  // Each bank's clock runs for the core reset and for its own loads. The active bank's clock runs
+  // for a pending commit at a frame end or before the first frame, which covers every copy
+  // without the frame start from the input register, so the copy still selects the load.
+  assign pending_enable = core_rst || write_access;
+  assign active_enable = core_rst || (commit_pending && (frame_end || !frame_started));
+  assign readout_enable = core_rst || frame_end;
+
+  afs_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  afs_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (active_enable),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  afs_clock_gate u_readout_gate (
+    .clk         (clk),
+    .enable      (readout_enable),
+    .test_enable (scan_en),
+    .gated_clk   (readout_clk)
+  );
+
   // pending writes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pending_clk) begin
     if (core_rst) begin
       pending_band_enable <= '0;
       pending_tracker_enable <= 1'b0;
@@ -268,31 +306,8 @@ module afs_reg_file
   // active and readout banks
   // Both banks load at the same edge. The readout bank takes the active settings that measured
   // the ending frame.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge readout_clk) begin
     if (core_rst) begin
-      act_band_enable <= '0;
-      act_x0 <= '0;
-      act_wb <= 12'd4;
-      act_y0 <= '0;
-      act_h <= 14'd1;
-      act_nx <= 5'd1;
-      act_ny <= 5'd1;
-      act_coefficient <= '0;
-      act_shift <= '0;
-      act_coring <= '0;
-      act_threshold <= '0;
-      active_tracker_enable <= 1'b0;
-      active_stat_idle <= 1'b0;
-      active_filter_shift <= '0;
-      active_rows <= '0;
-      active_cols <= '0;
-      active_weights <= '0;
-      active_step <= '0;
-      active_lens_min <= '0;
-      active_lens_max <= '0;
-      active_home <= '0;
-      active_confidence_min <= '0;
-      active_gain <= '0;
       ro_band_enable <= '0;
       ro_nx <= 5'd1;
       ro_ny <= 5'd1;
@@ -326,7 +341,35 @@ module afs_reg_file
         ro_confidence_min <= active_confidence_min;
         ro_gain <= active_gain;
       end
+    end
+  end
 
+  always_ff @(posedge active_clk) begin
+    if (core_rst) begin
+      act_band_enable <= '0;
+      act_x0 <= '0;
+      act_wb <= 12'd4;
+      act_y0 <= '0;
+      act_h <= 14'd1;
+      act_nx <= 5'd1;
+      act_ny <= 5'd1;
+      act_coefficient <= '0;
+      act_shift <= '0;
+      act_coring <= '0;
+      act_threshold <= '0;
+      active_tracker_enable <= 1'b0;
+      active_stat_idle <= 1'b0;
+      active_filter_shift <= '0;
+      active_rows <= '0;
+      active_cols <= '0;
+      active_weights <= '0;
+      active_step <= '0;
+      active_lens_min <= '0;
+      active_lens_max <= '0;
+      active_home <= '0;
+      active_confidence_min <= '0;
+      active_gain <= '0;
+    end else begin
       if (copy) begin
         act_band_enable <= pending_band_enable;
         act_x0 <= pending_x0;

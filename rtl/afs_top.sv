@@ -221,6 +221,7 @@ module afs_top
   afs_reg_file u_reg_file (
     .clk                  (clk),
     .core_rst             (core_rst),
+    .scan_en              (scan_en),
     .access               (access),
     .access_write         (access_write),
     .access_word          (access_word),
