@@ -293,6 +293,7 @@ module afs_top
   afs_tracker u_tracker (
     .clk                  (clk),
     .core_rst             (core_rst),
+    .scan_en              (scan_en),
     .pd_valid             (pd_valid),
     .pd_data              (pd_data),
     .pd_ready             (pd_ready),

@@ -3,6 +3,7 @@ module afs_tracker
 (
   input  logic        clk,
   input  logic        core_rst,
+  input  logic        scan_en,
 
   // phase-detect port
   input  logic        pd_valid,
@@ -112,8 +113,28 @@ module afs_tracker
   logic signed [33:0] fusion;
   logic [15:0]        fused;
 
+  // clock gate
+  logic        tracker_enable;
+  logic        tracker_clk;
+
+  // tracker clock
+  // Apart from the phase-detect port and the run control, the tracker is clocked only by a beat
+  // of the stream, a run or a frame end. The focus sum and the filter stages advance only on those
+  // edges, which may hold a record's share back until the trailer but never lose it. The run then
+  // clocks them at every edge up to the state update, as when a trailer follows its last record at
+  // once. A header clears the sum two edges later, after any share left over.
+  assign tracker_enable = core_rst || trk_valid || tracker_busy || frame_end;
+
+  afs_clock_gate u_tracker_gate (
+    .clk         (clk),
+    .enable      (tracker_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tracker_clk)
+  );
+
   // phase-detect sample
   // A sample taken in the frame-end cycle misses that latch and stays fresh for the next frame.
+  // The port side stays on the free-running clock, because its load enable is the port's valid.
   assign pd_take = pd_valid && pd_ready;
 
   always_ff @(posedge clk) begin
@@ -121,19 +142,25 @@ module afs_tracker
       pd_ready <= 1'b0;
       sample <= '0;
       fresh <= 1'b0;
-      pd_sample <= '0;
-      latched_fresh <= 1'b0;
     end else begin
       pd_ready <= 1'b1;
-      if (frame_end) begin
-        pd_sample <= fresh ? sample : 32'd0;
-        latched_fresh <= fresh;
-      end
       if (pd_take) begin
         sample <= pd_data;
         fresh <= 1'b1;
       end else if (frame_end) begin
         fresh <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge tracker_clk) begin
+    if (core_rst) begin
+      pd_sample <= '0;
+      latched_fresh <= 1'b0;
+    end else begin
+      if (frame_end) begin
+        pd_sample <= fresh ? sample : 32'd0;
+        latched_fresh <= fresh;
       end
     end
   end
@@ -150,7 +177,7 @@ module afs_tracker
   // The mask and weight lookups are registered before they gate the energy, because they start
   // late at the readout and cannot also drive the whole energy word in the same cycle. The run
   // count above absorbs the extra cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (core_rst) begin
       window_selected <= 1'b0;
     end else begin
@@ -158,13 +185,13 @@ module afs_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     window_energy <= trk_data[RECORD_ENERGY_BITS-1:0];
     window_weight <= band_weight;
   end
 
   // weight times energy
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (core_rst) begin
       mac_energy <= '0;
       mac_weight <= '0;
@@ -181,7 +208,7 @@ module afs_tracker
   // focus accumulate
   // The low half passes its carry to the high half one cycle later. The sum is final two cycles
   // after the last product.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (core_rst || header_pipe[1]) begin
       sum_low <= '0;
       sum_carry <= 1'b0;
@@ -199,7 +226,7 @@ module afs_tracker
   assign base_direction = lens_state_valid && lens_state_direction;
 
   // The difference is a signed 65-bit value and the shift rounds towards minus infinity.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     shifted <= 64'(signed'({1'b0, focus_total} - {1'b0, smooth}) >>> ro_filter_shift);
     smooth_next <= lens_state_valid ? smooth + shifted : focus_total;
     direction_next <= base_direction ^ (lens_state_valid && smooth_next < smooth);
@@ -210,7 +237,7 @@ module afs_tracker
   assign climb_low = {2'b00, ro_lens_min};
   assign climb_high = {2'b00, ro_lens_max};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (direction_next) begin
       climb_sum <= {2'b00, base_position} - {2'b00, ro_step};
     end else begin
@@ -233,7 +260,7 @@ module afs_tracker
   assign pd_high = {9'd0, ro_lens_max};
 
   // both products are formed from two byte-wide halves of one operand over two cycles
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     pd_product_low <= disparity * signed'({1'b0, ro_gain[7:0]});
     pd_product_high <= disparity * signed'(ro_gain[15:8]);
     pd_product <= 32'(pd_product_low) + signed'({pd_product_high, 8'd0});
@@ -249,7 +276,7 @@ module afs_tracker
   end
 
   // fusion
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     delta <= signed'({1'b0, pd_target}) - signed'({1'b0, climb});
     fusion_low <= delta * signed'({1'b0, confidence[7:0]});
     fusion_high <= delta * signed'({1'b0, confidence[15:8]});
@@ -262,18 +289,9 @@ module afs_tracker
     if (core_rst) begin
       run_pipe <= '0;
       tracker_busy <= 1'b0;
-      use_pd <= 1'b0;
-      disparity <= '0;
-      confidence <= '0;
       lens_skip <= 1'b0;
       lens_update <= 1'b0;
       lens_valid <= 1'b0;
-      lens_position <= '0;
-      lens_state_valid <= 1'b0;
-      lens_state_position <= '0;
-      lens_state_direction <= 1'b0;
-      smooth <= '0;
-      focus <= '0;
     end else begin
       run_pipe <= {run_pipe[RUN_LATENCY-2:0], 1'b0};
       lens_skip <= 1'b0;
@@ -285,33 +303,56 @@ module afs_tracker
 
       // trailer decision
       if (trailer_seen) begin
-        if (!ro_tracker_enable) begin
-          lens_state_valid <= 1'b0;
-          lens_state_position <= '0;
-          lens_state_direction <= 1'b0;
-          smooth <= '0;
-        end else if (frame_clean && lens_valid) begin
+        if (frame_clean && lens_valid && ro_tracker_enable) begin
           lens_skip <= 1'b1;
-        end else if (frame_clean) begin
+        end else if (frame_clean && ro_tracker_enable) begin
           run_pipe[0] <= 1'b1;
           tracker_busy <= 1'b1;
-          use_pd <= latched_fresh && pd_sample[31:16] >= ro_confidence_min;
-          disparity <= pd_sample[15:0];
-          confidence <= pd_sample[31:16];
         end
       end
 
       // state update
       if (run_pipe[RUN_LATENCY-1]) begin
         tracker_busy <= 1'b0;
+        lens_valid <= 1'b1;
+        lens_update <= 1'b1;
+      end
+    end
+  end
+
+  // run state
+  always_ff @(posedge tracker_clk) begin
+    if (core_rst) begin
+      use_pd <= 1'b0;
+      disparity <= '0;
+      confidence <= '0;
+      lens_position <= '0;
+      lens_state_valid <= 1'b0;
+      lens_state_position <= '0;
+      lens_state_direction <= 1'b0;
+      smooth <= '0;
+      focus <= '0;
+    end else begin
+      if (trailer_seen) begin
+        if (!ro_tracker_enable) begin
+          lens_state_valid <= 1'b0;
+          lens_state_position <= '0;
+          lens_state_direction <= 1'b0;
+          smooth <= '0;
+        end else if (frame_clean && !lens_valid) begin
+          use_pd <= latched_fresh && pd_sample[31:16] >= ro_confidence_min;
+          disparity <= pd_sample[15:0];
+          confidence <= pd_sample[31:16];
+        end
+      end
+
+      if (run_pipe[RUN_LATENCY-1]) begin
         lens_state_valid <= 1'b1;
         lens_state_position <= fused;
         lens_state_direction <= direction_next;
         smooth <= smooth_next;
         focus <= focus_total;
-        lens_valid <= 1'b1;
         lens_position <= fused;
-        lens_update <= 1'b1;
       end
     end
   end
