@@ -119,6 +119,21 @@ module afs_readout
   logic [63:0]  header_beat;
   logic [63:0]  trailer_beat;
 
+  logic         packet_enable;
+  logic         packet_clk;
+
+  // packet clock
+  // The registers without a reset serve one packet at a time. They load or are read only from
+  // the frame end that starts a packet to the return to IDLE, and this clock runs over that time.
+  assign packet_enable = frame_end || (state_q != IDLE);
+
+  afs_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (packet_enable),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
   // band order
   always_comb begin
     first_band = '0;
@@ -136,7 +151,7 @@ module afs_readout
   // grid limits
   // the readout bank changes only between packets, and these copies settle before the first
   // fetch.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     column_limit_q <= 4'(ro_nx - 5'd1);
     row_limit_q <= 4'(ro_ny - 5'd1);
   end
@@ -226,7 +241,7 @@ module afs_readout
   end
 
   // frame context
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     if (state_q == IDLE && frame_end && !frame_end_drop) begin
       number_q <= end_number;
       measured_q <= end_measured;
@@ -235,7 +250,7 @@ module afs_readout
   end
 
   // window walk
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     if (state_q == SEND_HEADER) begin
       band_q <= first_band;
       bands_left_q <= ro_band_enable & ~(BANDS'(1) << first_band);
@@ -272,7 +287,7 @@ module afs_readout
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     fetch_kind_q <= issue_kind;
     fetch_band_q <= band_q;
     readout_address <= {row_q, col_q};
@@ -353,7 +368,7 @@ module afs_readout
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     if (load) begin
       out_kind_q <= head_kind;
       out_band_q <= head_band;
@@ -375,7 +390,7 @@ module afs_readout
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     trk_kind <= out_kind_q;
     trk_band <= out_band_q;
     trk_row <= out_address_q[7:4];
