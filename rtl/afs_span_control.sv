@@ -13,6 +13,7 @@ module afs_span_control
   input  logic [13:0]          act_h,
   input  logic [4:0]           act_nx,
   input  logic [4:0]           act_ny,
+  input  logic                 loader_busy,
 
   // beat in the input register
   input  logic                 beat_line,
@@ -103,8 +104,35 @@ module afs_span_control
   logic        drain_idle;
   logic        fire;
 
-  // grid terms
+  logic        line_started_q;
+  logic        line_enable;
+  logic        map_enable;
+  logic        line_clk;
+  logic        map_clk;
+
+  // line clock
+  // The grid terms and the line plan follow the active bank and the row state one edge late. The
+  // bank changes only at a reset or a copy, after which the loader is busy, and the row state only
+  // at a reset or a line start, so the clock runs at every edge that follows a change.
   always_ff @(posedge clk) begin
+    if (core_rst) begin
+      line_started_q <= 1'b0;
+    end else begin
+      line_started_q <= beat_line_start;
+    end
+  end
+
+  assign line_enable = core_rst || loader_busy || line_started_q || beat_line_start;
+
+  afs_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_enable),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  // grid terms
+  always_ff @(posedge line_clk) begin
     first_last_q <= 16'(act_x0) + 16'(act_wb) - 16'd1;
     left_edge_q <= act_x0 == '0;
     last_column_q <= 4'(act_nx - 5'd1);
@@ -115,7 +143,7 @@ module afs_span_control
   // line plan
   // the plan for the next line settles one cycle after a line starts. Streams need at least
   // one idle cycle between lines for it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge line_clk) begin
     following_y_q <= next_y_q + 14'd1;
     row_after_q <= row_start_q + 18'(act_h);
     plan_begin_q <= (row_start_q == 18'(next_y_q)) && (row_count_q != act_ny);
@@ -142,7 +170,7 @@ module afs_span_control
   end
 
   // row state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge line_clk) begin
     if (core_rst) begin
       next_y_q <= '0;
       row_start_q <= '0;
@@ -242,7 +270,16 @@ module afs_span_control
   end
 
   // window map
-  always_ff @(posedge clk) begin
+  assign map_enable = core_rst || clear_map_q || (last_q && first_line_span_q);
+
+  afs_clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (map_enable),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
     if (core_rst || clear_map_q) begin
       window_map <= '0;
     end else if (last_q && first_line_span_q) begin

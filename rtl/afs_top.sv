@@ -370,6 +370,7 @@ module afs_top
     .act_h             (act_h),
     .act_nx            (act_nx),
     .act_ny            (act_ny),
+    .loader_busy       (loader_busy),
     .beat_line         (beat_line),
     .beat_line_start   (beat_line_start),
     .beat_line_end     (beat_line_end),
