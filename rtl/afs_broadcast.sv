@@ -3,6 +3,7 @@ module afs_broadcast
 (
   input  logic                 clk,
   input  logic                 core_rst,
+  input  logic                 scan_en,
 
   // beat and span flags
   input  logic [BEAT_BITS-1:0] beat_data,
@@ -16,6 +17,7 @@ module afs_broadcast
   input  logic [BANDS-1:0]     cfg_write,
   input  logic [3:0]           cfg_address,
   input  logic [15:0]          cfg_data,
+  input  logic                 loader_busy,
 
   // one copy per pin channel
   output logic [BEAT_BITS-1:0] channel_data [2],
@@ -32,10 +34,34 @@ module afs_broadcast
   output logic [15:0]          tile_cfg_data [BANDS]
 );
 
+  logic beat_valid_q;
+  logic beat_enable;
+  logic config_enable;
+  logic config_clk;
+
+  // beat clock
+  // The data copies load a valid beat and the zero beat after it. The input register forces its
+  // data to zero outside a line, so a closed gate holds the same zero. The core reset opens the
+  // gate as well, which clears the copies before the first line after power-up.
+  always_ff @(posedge clk) begin
+    beat_valid_q <= beat_valid;
+  end
+
+  assign beat_enable = beat_valid || beat_valid_q || core_rst;
+
   // beat copies
   // rows 0 and 1 face one pin channel and rows 2 and 3 the other. Each channel has its own
   // copy, which drives only the eight tiles along that channel.
   for (genvar channel = 0; channel < 2; channel++) begin : g_channel
+    logic beat_clk;
+
+    afs_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (beat_enable),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
     always_ff @(posedge clk) begin
       if (core_rst) begin
         channel_valid[channel] <= 1'b0;
@@ -50,10 +76,23 @@ module afs_broadcast
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge beat_clk) begin
       channel_data[channel] <= beat_data;
     end
   end
+
+  // configuration clock
+  // The loader changes cfg_address and cfg_data only in reset or while it is busy, and it stays
+  // busy for some cycles after its last change, so the copies below still follow them one edge
+  // later.
+  assign config_enable = loader_busy || core_rst;
+
+  afs_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
 
   // band controls
   for (genvar band = 0; band < BANDS; band++) begin : g_band
@@ -71,7 +110,7 @@ module afs_broadcast
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge config_clk) begin
       tile_cfg_address[band] <= cfg_address;
       tile_cfg_data[band] <= cfg_data;
     end

@@ -401,6 +401,7 @@ module afs_top
   afs_broadcast u_broadcast (
     .clk              (clk),
     .core_rst         (core_rst),
+    .scan_en          (scan_en),
     .beat_data        (beat_data),
     .beat_valid       (beat_line),
     .span_first       (span_first),
@@ -410,6 +411,7 @@ module afs_top
     .cfg_write        (cfg_write),
     .cfg_address      (cfg_address),
     .cfg_data         (cfg_data),
+    .loader_busy      (loader_busy),
     .channel_data     (channel_data),
     .channel_valid    (channel_valid),
     .channel_first    (channel_first),
