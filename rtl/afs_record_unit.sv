@@ -3,6 +3,7 @@ module afs_record_unit
 (
   input  logic                          clk,
   input  logic                          core_rst,
+  input  logic                          scan_en,
 
   // span end from the span controller
   input  logic                          record_strobe,
@@ -40,8 +41,22 @@ module afs_record_unit
   logic [RECORD_ENERGY_BITS-1:0] energy_next;
   logic [RECORD_COUNT_BITS-1:0]  count_next;
 
+  logic                          update_enable;
+  logic                          update_clk;
+
   assign read_issue = record_strobe && !address_empty;
   assign address_pop = read_issue;
+
+  // update clock
+  // The strobe stands in for the read issue, which keeps the FIFO's empty flag off the enable.
+  assign update_enable = record_strobe || read_q || add_q;
+
+  afs_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (update_enable),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
 
   // read, add, write pipeline
   always_ff @(posedge clk) begin
@@ -54,7 +69,7 @@ module afs_record_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (read_issue) begin
       read_first_q <= address_data[8];
       read_address_q <= address_data[7:0];
@@ -86,7 +101,7 @@ module afs_record_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (read_issue) begin
       memory_address <= address_data[7:0];
     end else if (add_q) begin
@@ -94,7 +109,7 @@ module afs_record_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (add_q) begin
       memory_write_data <= {count_next, energy_next};
     end

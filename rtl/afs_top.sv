@@ -820,6 +820,7 @@ module afs_top
   afs_record_unit u_record_b0 (
     .clk               (clk),
     .core_rst          (core_rst),
+    .scan_en           (scan_en),
     .record_strobe     (record_strobe),
     .address_empty     (address_empty[0]),
     .address_data      (address_data[0]),
@@ -850,6 +851,7 @@ module afs_top
   afs_record_unit u_record_b1 (
     .clk               (clk),
     .core_rst          (core_rst),
+    .scan_en           (scan_en),
     .record_strobe     (record_strobe),
     .address_empty     (address_empty[1]),
     .address_data      (address_data[1]),
@@ -880,6 +882,7 @@ module afs_top
   afs_record_unit u_record_b2 (
     .clk               (clk),
     .core_rst          (core_rst),
+    .scan_en           (scan_en),
     .record_strobe     (record_strobe),
     .address_empty     (address_empty[2]),
     .address_data      (address_data[2]),
@@ -910,6 +913,7 @@ module afs_top
   afs_record_unit u_record_b3 (
     .clk               (clk),
     .core_rst          (core_rst),
+    .scan_en           (scan_en),
     .record_strobe     (record_strobe),
     .address_empty     (address_empty[3]),
     .address_data      (address_data[3]),
