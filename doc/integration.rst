@@ -526,7 +526,7 @@ A test runs in three steps:
 
 #. Hold ``test_mode`` at 1 for the whole test. ``rst_n`` and ``reg_rst_n`` then drive the internal
    resets directly at the next edge of their clocks, so the tester holds them at 1 except to reset.
-#. Shift with ``scan_en`` at 1 and both clocks at 10 ns. Each tile's clock gate is open.
+#. Shift with ``scan_en`` at 1 and both clocks at 10 ns. Every clock gate is open.
 #. Capture with ``scan_en`` at 0, one or more edges of each clock.
 
 ``afs_top_scan_chains.txt`` in the views lists each chain's flops in shift order, traced through the

@@ -558,6 +558,61 @@ open the gate of every band, so a disabled band also takes the active settings, 
 becomes enabled holds them before its first measured frame. With ``band_enable_q`` and ``scan_en``
 low, the tile clock pulses only at edges where ``cfg_write_q`` or ``rst_q`` is high.
 
+The top's own registers that hold or idle for long stretches run on gates of the same kind, each
+with ``scan_en`` as its test enable. A gate sits high in the top's clock tree, so each enable is
+formed from registers with little logic and never from a port. A register with a reset is behind a
+gate whose enable includes ``core_rst``. A register without a reset holds, while its gate is
+closed, the value that it would load or a value that nothing reads until the gate has opened again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - Unit
+     - Registers
+     - The clock runs at an edge when
+   * - register file
+     - pending bank
+     - ``core_rst`` or a register write
+   * - register file
+     - active bank
+     - ``core_rst``, or a commit is pending at a frame end or before the first frame
+   * - register file
+     - readout bank
+     - ``core_rst`` or a frame end
+   * - tracker
+     - weighted sum, filter, hill climb, fusion, run state, phase-detect latch
+     - ``core_rst``, a beat of the tracker stream, a run or a frame end
+   * - readout
+     - registers without a reset: frame context, grid limits, window walk, fetch, output and
+       stream data
+     - a frame end, or a packet is under way
+   * - FIFOs
+     - entries of the readout queue, the address FIFOs and the frame-end FIFO
+     - a push
+   * - span controller
+     - window map
+     - ``core_rst``, a map clear or a map set
+   * - span controller
+     - grid terms, line plan, row state
+     - ``core_rst``, ``loader_busy``, a line start or the edge after it
+   * - broadcast
+     - beat copy of each pin channel
+     - ``core_rst``, a valid beat or the edge after it
+   * - broadcast
+     - configuration address and data copies
+     - ``core_rst`` or ``loader_busy``
+   * - record unit
+     - read and add stages, SRAM address, write data
+     - the record strobe, or the read or add stage holds a span
+
+The grid terms, the line plan and the configuration copies follow their sources one edge late. The
+sources change only at a reset, a copy or a line start, and the loader is busy from the edge after
+a reset or a copy until after its last write. The focus sum advances only on the tracker's open
+edges. A record's share may wait there until the trailer but is never lost, and the run clocks
+every stage up to the state update. Among others, the pixel input, the sample register of the
+phase-detect port, the column walk, the register bridge and the loader keep the free-running clock.
+
 
 Resets
 ------
@@ -669,7 +724,7 @@ Scan
 Scan is full scan with ``scan_en`` as shift enable. Each tile has four chains. The top joins the chains
 of the four tiles of a row, west to east, and adds three chains of its own ``clk`` registers and one
 chain of its ``reg_clk`` registers, 20 chains in all. In shift mode the SRAM wrappers hold the SRAMs
-disabled (``ce_in`` low) and the tile clock gates are open. The chain list is given in Merula-AFS
+disabled (``ce_in`` low) and every clock gate is open. The chain list is given in Merula-AFS
 integration notes, section Scan.
 
 
