@@ -221,6 +221,7 @@ module afs_top
   afs_reg_file u_reg_file (
     .clk                  (clk),
     .core_rst             (core_rst),
+    .scan_en              (scan_en),
     .access               (access),
     .access_write         (access_write),
     .access_word          (access_word),
@@ -292,6 +293,7 @@ module afs_top
   afs_tracker u_tracker (
     .clk                  (clk),
     .core_rst             (core_rst),
+    .scan_en              (scan_en),
     .pd_valid             (pd_valid),
     .pd_data              (pd_data),
     .pd_ready             (pd_ready),
@@ -360,6 +362,7 @@ module afs_top
   afs_span_control u_span_control (
     .clk               (clk),
     .core_rst          (core_rst),
+    .scan_en           (scan_en),
     .act_band_enable   (act_band_enable),
     .act_x0            (act_x0),
     .act_wb            (act_wb),
@@ -367,6 +370,7 @@ module afs_top
     .act_h             (act_h),
     .act_nx            (act_nx),
     .act_ny            (act_ny),
+    .loader_busy       (loader_busy),
     .beat_line         (beat_line),
     .beat_line_start   (beat_line_start),
     .beat_line_end     (beat_line_end),
@@ -397,6 +401,7 @@ module afs_top
   afs_broadcast u_broadcast (
     .clk              (clk),
     .core_rst         (core_rst),
+    .scan_en          (scan_en),
     .beat_data        (beat_data),
     .beat_valid       (beat_line),
     .span_first       (span_first),
@@ -406,6 +411,7 @@ module afs_top
     .cfg_write        (cfg_write),
     .cfg_address      (cfg_address),
     .cfg_data         (cfg_data),
+    .loader_busy      (loader_busy),
     .channel_data     (channel_data),
     .channel_valid    (channel_valid),
     .channel_first    (channel_first),
@@ -814,6 +820,7 @@ module afs_top
   afs_record_unit u_record_b0 (
     .clk               (clk),
     .core_rst          (core_rst),
+    .scan_en           (scan_en),
     .record_strobe     (record_strobe),
     .address_empty     (address_empty[0]),
     .address_data      (address_data[0]),
@@ -844,6 +851,7 @@ module afs_top
   afs_record_unit u_record_b1 (
     .clk               (clk),
     .core_rst          (core_rst),
+    .scan_en           (scan_en),
     .record_strobe     (record_strobe),
     .address_empty     (address_empty[1]),
     .address_data      (address_data[1]),
@@ -874,6 +882,7 @@ module afs_top
   afs_record_unit u_record_b2 (
     .clk               (clk),
     .core_rst          (core_rst),
+    .scan_en           (scan_en),
     .record_strobe     (record_strobe),
     .address_empty     (address_empty[2]),
     .address_data      (address_data[2]),
@@ -904,6 +913,7 @@ module afs_top
   afs_record_unit u_record_b3 (
     .clk               (clk),
     .core_rst          (core_rst),
+    .scan_en           (scan_en),
     .record_strobe     (record_strobe),
     .address_empty     (address_empty[3]),
     .address_data      (address_data[3]),
@@ -935,6 +945,7 @@ module afs_top
   afs_readout u_readout (
     .clk               (clk),
     .core_rst          (core_rst),
+    .scan_en           (scan_en),
     .frame_start       (frame_start),
     .frame_end         (frame_end),
     .end_measured      (end_measured),
