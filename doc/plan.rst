@@ -548,15 +548,139 @@ while they cross.
 Clock gating
 ~~~~~~~~~~~~
 
-Each tile has its own clock gate (an ICG behind ``afs_clock_gate``) at its clock root. Its enable is
-``band_enable_q | cfg_write_q | rst_q`` and its test enable is ``scan_en``. The three registers that
-form the enable are clocked ahead of the gate, so the gate stays open until each of them has settled
-and a gated tile can always be woken. A band's enable changes only with a copy, and a copy comes only
-at a frame-end event, when all spans of the frame have been written, or before the first frame. A
-gated tile therefore holds no span flag or sum that its record unit still expects. The loader's writes
-open the gate of every band, so a disabled band also takes the active settings, and a band that
-becomes enabled holds them before its first measured frame. With ``band_enable_q`` and ``scan_en``
-low, the tile clock pulses only at edges where ``cfg_write_q`` or ``rst_q`` is high.
+Every gate is the kit's integrated clock gate behind ``afs_clock_gate``, with ``scan_en`` as its test
+enable, so scan shift clocks every flip-flop and capture uses the functional enables. Each gate's
+enable is formed from registers inside its own level, never from a port.
+
+The tile has three clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Clock
+     - Source
+     - Registers
+   * - ``clk``
+     - tile clock pin, free-running
+     - the captures that form the band gate's enable (``rst_q``, ``band_enable_q``,
+       ``band_enable_delayed``, ``cfg_write_q``, ``cfg_address_q``, ``cfg_data_q``)
+   * - ``tile_clk`` (band clock)
+     - band gate ``u_clock_gate``
+     - tile input register (``hist_beat``, ``lane_q``, ``beat_valid_q`` and the span flags), the span
+       flag delay line, ``history_count``, ``acc_done``, ``done_delay``, ``sum_out_valid``, and the
+       clock pins of the group gates
+   * - group clocks
+     - one gate per register group, on ``tile_clk``
+     - the groups of the next table
+
+The band gate's enable is ``band_enable_q | cfg_write_q | rst_q``. The three registers that form it are
+clocked ahead of the gate, so the gate stays open until each of them has settled and a gated tile can
+always be woken. A band's enable changes only with a copy, and a copy comes only at a frame-end
+event, when all spans of the frame have been written, or before the first frame. A gated tile
+therefore holds no span flag or sum that its record unit still expects. The loader's writes open the
+gate of every band, so a disabled band also takes the active settings, and a band that becomes
+enabled holds them before its first measured frame. With ``band_enable_q`` and ``scan_en`` low, the
+tile clock pulses only at edges where ``cfg_write_q`` or ``rst_q`` is high.
+
+Below the band gate each register group has its own gate. An enable is sampled by the gate before the
+edge that it opens, so each is given for the value that the edge loads. ``in_span_line[k]`` is stage
+k of the span flag delay line (``in_span_delay``), which holds the span flag of the beat that entered
+the tile input register k + 1 edges earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 36
+
+   * - Group
+     - Registers
+     - Gates
+     - Enable
+   * - settings
+     - ``coefficient[i]``, ``shift``, ``coring``, ``threshold``
+     - one for each address (13)
+     - ``rst_q | (cfg_write_q & cfg_address_q == A)``
+   * - history
+     - ``hist_pixels`` (21 pixels)
+     - 1
+     - ``history_start | (history_count != 0)``, with ``history_start = rst_q | beat_valid_q |
+       band_wake``
+   * - pre-add
+     - ``preadd_sum``
+     - 1
+     - ``in_span_line[2]``
+   * - products
+     - ``product_low``, ``product_high``
+     - one for each product column (10)
+     - ``in_span_line[3]``
+   * - product sums
+     - ``product_sum``
+     - one for each product column (10)
+     - ``in_span_line[4]``
+   * - tree
+     - ``tree_partial``
+     - 1
+     - ``in_span_line[5]``
+   * - tree sum
+     - ``tree_sum``
+     - 1
+     - ``in_span_line[6]``
+   * - shift and saturation
+     - ``post_value``
+     - 1
+     - ``in_span_line[7]``
+   * - coring
+     - ``post_magnitude``, ``post_over_magnitude``
+     - 1
+     - ``in_span_line[8]``
+   * - square
+     - ``post_square_*``, ``post_over_square``
+     - 1
+     - ``in_span_line[9]``
+   * - square sum
+     - ``post_energy``, ``post_over_energy``
+     - 1
+     - ``in_span_line[10]``
+   * - span sum
+     - ``acc_energy``, ``acc_count``
+     - 1
+     - ``in_span_aligned`` (``in_span_line[11]``)
+   * - held span sum
+     - ``held_energy``, ``held_count``
+     - 1
+     - ``in_span_aligned & span_last_aligned``
+   * - lane sum
+     - ``sum_out_energy``, ``sum_out_count``
+     - 1
+     - ``rst_q | sum_out_valid | acc_done | (done_delay != 0)``
+
+``band_wake`` is ``band_enable_q & !band_enable_delayed``, high for the first band-clock edge after the
+band enable rises. ``history_count`` is loaded with 3 (the lookahead, 2 at 15 taps) at every edge with
+``history_start`` high, and otherwise counts down to 0. The history therefore takes each valid beat and
+the three idle beats after it. The tile input register and the lane-sum valid bit stay on the band
+clock, as does every register with a reset that is not in its gate's enable.
+
+Each gate keeps an internal rule that verification checks:
+
+* A settings register changes only at a write to its own address or at a reset, as with the clock
+  running.
+* The history takes every beat that an accumulated output reads. When the tile's reset ends, the
+  history holds zeros. While the history's gate is closed with the band enabled, its newest three beats
+  hold zeros, which are the pixels that the next line's first outputs read before its first pixel.
+  The older pixels that it still holds are never read.
+* A filter stage loads at every edge whose value will be accumulated, because its enable is the span
+  flag one position upstream of the flag of the value that it holds. Values loaded out of span are
+  never accumulated.
+* The span sums load exactly when the hold multiplexer of release 1.0 loaded them.
+* Every lane of a band sees the same span flags, and spans end at least 4 cycles apart, so the sum from
+  the west neighbour arrives 1 to 3 cycles after the tile's own span end (lane 1 after 1, lane 3 after
+  3). The lane gate is open at every edge at which a sum arrives and at the edge after a sum, which
+  clears the output, so ``sum_out_energy`` and ``sum_out_count`` are zero whenever ``sum_out_valid`` is low.
+  ``sum_out_valid`` itself stays on the band clock with its reset.
+
+Each gate sits at the head of its register group's slice region: at the west edge of its column,
+half way up the core. The settings gates have no column and are placed with their registers. The
+tile's tree is built through the gates.
 
 The top's own registers that hold or idle for long stretches run on gates of the same kind, each
 with ``scan_en`` as its test enable. A gate sits high in the top's clock tree, so each enable is
