@@ -6,7 +6,7 @@ FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 
 # sources
 # The tile is a hardened macro here, so only the top's own units are read.
-TOP_UNITS = afs_sync afs_reset_mux afs_reset_control afs_reg_bridge afs_reg_file afs_config_loader \
+TOP_UNITS = afs_clock_gate afs_sync afs_reset_mux afs_reset_control afs_reg_bridge afs_reg_file afs_config_loader \
   afs_tracker afs_fifo afs_pixel_input afs_span_control afs_broadcast afs_record_unit \
   afs_sram afs_readout afs_top
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/afs_pkg.sv $(foreach unit,$(TOP_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv)

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_gate.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
