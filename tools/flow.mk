@@ -90,6 +90,7 @@ $(1)-views: $(1)-$(VIEW_TARGET)
 endef
 
 afs_tile_DONT_TOUCH = *.u_cell
+afs_top_DONT_TOUCH = *_gate*.u_cell
 VIEW_SOURCE ?= 6_final.odb
 VIEW_TARGET ?= finish
 
