@@ -140,3 +140,7 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "power_mw"
 max = 3.70
+
+# the data transition limit that each level's SDC sets
+[timing]
+max_slew_ns = 0.15

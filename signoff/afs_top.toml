@@ -183,3 +183,7 @@ says = "latched phase-detect flag"
 name = "tile_coring_write_ports"
 patch = "tests/faults/tile_coring_write.patch"
 fails = "bench"
+
+# the data transition limit that each level's SDC sets
+[timing]
+max_slew_ns = 0.15
