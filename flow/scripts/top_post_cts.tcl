@@ -31,8 +31,8 @@ set leaves [clock_leaves [[$block findBTerm clk] getNet]]
 # tile clock branches
 # The tree builder leaves the tiles of lane 0, next to the clock port, on a branch two buffers
 # shorter than the other tiles', which clocked them about 120 ps early at the slow corner. A
-# buffer at a time is put ahead of each early branch until its tiles are within 20 ps of the
-# latest tile. A buffer adds about 33 ps, so a closer aim makes the branches overtake each other.
+# buffer at a time, about 45 ps, is put ahead of each branch that is more than 25 ps earlier
+# than the latest tile was after the tree, so no branch ends more than half a buffer from it.
 proc tile_arrival {inst} {
   get_property [get_pins [$inst getName]/clk] arrival_max_rise
 }
@@ -44,34 +44,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc latest_tile {tile_nets} {
-  set latest 0
-  dict for {name tiles} $tile_nets {
-    set latest [expr {max($latest, [tile_arrival [lindex $tiles 0]])}]
-  }
-  return $latest
+estimate_parasitics -placement
+set latest 0
+dict for {name tiles} $tile_nets {
+  set latest [expr {max($latest, [tile_arrival [lindex $tiles 0]])}]
 }
 
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set added 0
-estimate_parasitics -placement
-set early [dict keys $tile_nets]
-while {[llength $early]} {
-  set latest [latest_tile $tile_nets]
-  set early {}
-  dict for {name tiles} $tile_nets {
-    if {[tile_arrival [lindex $tiles 0]] < $latest - 20.0} {
-      lappend early $name
-    }
+dict for {name tiles} $tile_nets {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
-  foreach name $early {
+  while {[tile_arrival [lindex $tiles 0]] < $latest - 25.0} {
     if {$added >= 40} {
-      error "cts: tile clock branches still more than 20 ps apart after 40 buffers"
-    }
-    set tiles [dict get $tile_nets $name]
-    set net [[[lindex $tiles 0] findITerm clk] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      error "cts: tile clock branches still more than 25 ps early after 40 buffers"
     }
     set buffer [odb::dbInst_create $block $delay_master clkbuf_tile_$added]
     set branch [odb::dbNet_create $block clknet_tile_$added]
@@ -83,12 +71,14 @@ while {[llength $early]} {
     }
     $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
+    set net $branch
     incr added
+    estimate_parasitics -placement
   }
-  estimate_parasitics -placement
 }
 dict for {name tiles} $tile_nets {
-  puts [format "cts: %s at %.1f ps" [join [lmap tile $tiles {$tile getName}] ", "] [tile_arrival [lindex $tiles 0]]]
+  puts [format "cts: %s at %.1f ps, latest %.1f ps after the tree" [join [lmap tile $tiles {$tile getName}] ", "] \
+    [tile_arrival [lindex $tiles 0]] $latest]
 }
 puts "cts: $added buffers ahead of early tiles"
 
