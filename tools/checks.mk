@@ -27,7 +27,7 @@ $(NETLIST_CELL_MODELS):
 	done
 	mv $@.tmp $@
 
-.PHONY: check-latency check-reset-x check-slvt check-scan check-rules
+.PHONY: check-latency check-reset-x check-slvt check-scan check-rules check-gating gating-shares
 
 # latency probe
 LATENCY_LIMIT ?= 24
@@ -108,6 +108,7 @@ check-scan: $(SCAN_BUILD)/liberty_cells.v
 # plain SRAM model of tb/ because the kit's model ORs each write into the old word.
 RULES_TESTS ?= workload random commit backpressure phase_detect bands windows saturation registers \
   resets reset_cycles overrun
+RULES_FILES ?= tb/afs_rules.sv tests/gating/afs_gate_rules.sv
 RULES_BUILD = $(CHECKS_BUILD)/rules
 
 check-rules:
@@ -116,7 +117,7 @@ check-rules:
 	for test in $(RULES_TESTS); do \
 	  log=$(RULES_BUILD)/$$test.log; \
 	  $(POPPY) sim --threads $(CHECKS_THREADS) -nospecify --top afs_tb \
-	    $(CHECKS_RTL) $(RTL_CELL_MODELS) tb/fakeram_256x64.sv tb/afs_tb.sv tb/afs_rules.sv \
+	    $(CHECKS_RTL) $(RTL_CELL_MODELS) tb/fakeram_256x64.sv tb/afs_tb.sv $(RULES_FILES) \
 	    +test=$$test > $$log 2>&1; \
 	  run=$$?; \
 	  if [ $$run -eq 0 ] && [ "$$(grep -v '^warning' $$log | tail -n 1)" = "BENCH PASS" ] \
@@ -129,3 +130,49 @@ check-rules:
 	  fi; \
 	done; \
 	test $$status -eq 0 && echo "RULES PASS"
+
+# release 1.1 against release 1.0 side by side, with the internal rules bound into the new tiles
+# An entry test:seed gives the run a seed, and test:seed:random also starts the tiles of both
+# releases from register values drawn from that seed, as a netlist starts. The reference RTL must
+# equal what its generator writes from release 1.0, so that a stale copy fails here.
+GATING_TESTS ?= reset bands gaps band_clock random:1 random:2 random:3 reset:7:random bands:11:random
+GATING_BUILD = $(CHECKS_BUILD)/gating
+GATING_REFERENCE = $(sort $(wildcard tests/cases/release_1_0/*.sv))
+
+check-gating:
+	@test -n "$(strip $(GATING_TESTS))" || { echo "GATING FAIL: GATING_TESTS names no run"; exit 1; }
+	mkdir -p $(GATING_BUILD)
+	@$(PYTHON) scripts/reference_rtl.py --check || { echo "GATING FAIL: reference RTL"; exit 1; }
+	@status=0; \
+	for entry in $(GATING_TESTS); do \
+	  set -- $${entry//:/ }; test=$$1; seed=$${2:-1}; start=$${3:-}; options=; \
+	  if [ "$$start" = random ]; then \
+	    options="--two-state=random:$$seed --two-state-module afs_tile --two-state-module afs_tile_r10"; \
+	  fi; \
+	  log=$(GATING_BUILD)/$$test.$$seed$${start:+.$$start}.log; \
+	  $(POPPY) sim --threads $(CHECKS_THREADS) -nospecify $$options --top afs_gating_tb \
+	    $(CHECKS_RTL) $(RTL_CELL_MODELS) tb/fakeram_256x64.sv $(GATING_REFERENCE) $(RULES_FILES) \
+	    tests/gating/afs_gating_tb.sv +test=$$test +seed=$$seed > $$log 2>&1; \
+	  run=$$?; \
+	  if [ $$run -eq 0 ] && [ "$$(grep -v '^warning\|: warning:' $$log | tail -n 1)" = "DIFFERENTIAL PASS" ] \
+	    && ! grep -q 'ERROR' $$log; then \
+	    echo "test=$$test seed=$$seed$${start:+ $$start start} passed: $$(grep -m 1 "^test $$test: .*packets" $$log)"; \
+	  else \
+	    echo "GATING FAIL: test=$$test seed=$$seed$${start:+ $$start start}, exit $$run, log $$log"; \
+	    grep -m 3 '^ERROR' $$log; grep -m 3 '] ERROR' $$log || grep -v 'warning' $$log | tail -n 5; \
+	    status=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0 && echo "GATING PASS"
+
+# cycle shares of the band clock and of each gate of u_tile_r0_l0 in the testbench's workload run
+SHARES_LOG = $(GATING_BUILD)/workload_shares.log
+
+gating-shares:
+	mkdir -p $(GATING_BUILD)
+	$(POPPY) sim --threads $(CHECKS_THREADS) -nospecify --top afs_tb \
+	  $(CHECKS_RTL) $(RTL_CELL_MODELS) tb/fakeram_256x64.sv tb/afs_tb.sv tests/gating/afs_gate_shares.sv \
+	  +test=workload > $(SHARES_LOG) 2>&1; \
+	status=$$?; \
+	grep '^SHARE' $(SHARES_LOG); \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(SHARES_LOG) && grep -q '^SHARE lane_gate' $(SHARES_LOG)
