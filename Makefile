@@ -15,13 +15,13 @@ SIGNOFF_FLAGS ?= --release
 
 # Every level is rebuilt to GDS and judged by the sign-off command, then by the project's own
 # checks of what the command does not measure.
-SIGNOFF_STEPS = signoff-tile signoff-top check-latency check-reset-x check-slvt check-scan \
+SIGNOFF_STEPS = signoff-tile signoff-top check-latency check-reset-x check-gating check-slvt check-scan \
 	afs_top-flat-timing check-clocks check-layout
 
 .PHONY: check-bumps ci signoff signoff-tile signoff-top check-layout model cases bench mutants early-tile early-top afs_tile-picture afs_top-flat-timing afs_top-picture
 
 # continuous integration
-CI_STEPS = model check-bumps check-rules mutants ci-tile-place ci-tile-equiv early-tile ci-floorplan early-top
+CI_STEPS = model check-bumps check-rules check-gating mutants ci-tile-place ci-tile-equiv early-tile ci-floorplan early-top
 
 ci:
 	bash scripts/run_steps.sh ci $(CI_STEPS)

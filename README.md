@@ -87,12 +87,12 @@ core.
 | `rtl/` | SystemVerilog RTL, one module per file; `afs_pkg.sv` holds the tap count and widths |
 | `model/` | bit-exact Python model, its tests and the generator of the workload vectors |
 | `tb/` | self-checking top-level testbench (twelve runs), the internal rules bound into it, a plain SRAM model for runs outside sign-off |
-| `tests/` | latency probe, four-state reset run, scan shift bench, planted faults (`tests/faults/`), test inputs (`tests/cases/`) |
+| `tests/` | latency probe, four-state reset run, scan shift bench, the testbench of the current RTL against release 1.0 with the rules of the tile's clock gates (`tests/gating/`), planted faults (`tests/faults/`), test inputs (`tests/cases/`) |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | flow settings of each level and the floorplan, power, scan, clock and repair hooks |
 | `signoff/` | sign-off configuration of each level, the locked limits, `pending` |
 | `designs/` | design descriptions for the sign-off command |
-| `scripts/` | the project's own checks (floorplan and scan targets, slice report, SLVT share, scan chains, bump sources, the timing views against the layout, the hand-off manifest), the pin list and the table of added cells |
+| `scripts/` | the project's own checks (floorplan and scan targets, slice report, SLVT share, scan chains, bump sources, the timing views against the layout, the hand-off manifest), the pin list, the table of added cells and the generator of the release 1.0 reference RTL |
 | `runs/` | table of runs, run records and the recorded sign-off figures |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
@@ -100,7 +100,9 @@ core.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's tests, the check that
 the top's supply sources match the bump array (`make check-bumps`), the testbench with the internal
-rules bound in (`make check-rules`), the testbench with mutants through the sign-off command, the
+rules bound in (`make check-rules`), the current RTL against that of release 1.0 with the rules of
+the tile's clock gates bound in (`make check-gating`), the testbench with mutants through the
+sign-off command, the
 tile through global placement with its flow checks and the equivalence proof of the placed netlist,
 the top through detailed placement on views of that tile, the floorplan and scan check of both
 placed levels, and the early sign-off run of each level. It took 17 minutes on a clean clone of
@@ -108,7 +110,8 @@ c810d07 with an empty home folder.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command with `--release` on the tile
 and then on the top, and then the project's own checks: latency probe, four-state reset run (with a
-short frame, on the routed netlists), SLVT share, scan shift through every chain, flat timing across
+short frame, on the routed netlists), the comparison with release 1.0 (`make check-gating`), SLVT
+share, scan shift through every chain, flat timing across
 the hierarchy, clock arrival and skew at every register and macro clock pin (`make check-clocks`),
 and the floorplan, scan and slice checks of the routed layouts. Each own check was seen to fail on a
 bad input (run record Own checks on bad inputs). The release bars compare the figures with
@@ -118,7 +121,9 @@ a change that moves them. Single levels and stages are built with `make afs_tile
 hand-off views of both levels to `build/handoff` (GDS, abstracts, Liberty at three corners,
 netlists with scan, parasitics, constraints of each mode, scan chain and pin lists), checks the
 top's timing views against the routed top's port timing and writes a manifest (Merula-AFS
-integration notes, section Views). `build/` holds every result and is never committed.
+integration notes, section Views). `make gating-shares` prints the share of the testbench's
+workload run in which the band clock and each clock gate of one tile are open. `build/` holds every
+result and is never committed.
 
 The project needs the installed `signoff` command (the sign-off judge of this machine, configured
 in `signoff/`), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Verilator,
