@@ -159,7 +159,8 @@ check-gating:
 	    echo "test=$$test seed=$$seed$${start:+ $$start start} passed: $$(grep -m 1 "^test $$test: .*packets" $$log)"; \
 	  else \
 	    echo "GATING FAIL: test=$$test seed=$$seed$${start:+ $$start start}, exit $$run, log $$log"; \
-	    grep -m 3 '^ERROR' $$log; grep -m 3 '] ERROR' $$log || grep -v 'warning' $$log | tail -n 5; \
+	    grep -m 3 '^ERROR' $$log; grep -m 3 '] ERROR' $$log; \
+	    grep -q 'ERROR' $$log || grep -v 'warning' $$log | tail -n 5; \
 	    status=1; \
 	  fi; \
 	done; \
