@@ -178,3 +178,26 @@ says = "latched phase-detect flag"
 name = "tile_coring_write_ports"
 patch = "tests/faults/tile_coring_write.patch"
 fails = "bench"
+
+# Faults of the tile's clock gates. The history and lane-sum faults show at no port, so the rules
+# and the held-gate run of check-gating must catch them. The stage fault shows at every port that
+# carries records.
+[[fault]]
+patch = "tests/faults/tile_history_reset.patch"
+command = "make check-gating"
+says = "history not clear when the tile reset ends"
+
+[[fault]]
+patch = "tests/faults/tile_stage_enable_late.patch"
+command = "make check-gating"
+says = "stat_data is"
+
+[[fault]]
+name = "tile_stage_enable_late_ports"
+patch = "tests/faults/tile_stage_enable_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tile_lane_valid_gated.patch"
+command = "make check-gating"
+says = "sum_out_valid of the held tile"
