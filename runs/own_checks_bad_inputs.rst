@@ -233,3 +233,152 @@ just before its sign-off run, and ``make handoff`` takes that copy. The three pl
 with a copy of the manifest script that left the top's GDS out of its comparison, since no judged
 top stream was left in the trial build. The good run of the manifest is the release run's (run
 record Release 1.0).
+
+
+Clock gates of the tile
+-----------------------
+
+The checks of the tile's clock gates (release 1.1) were run on copies of the tree under
+``build/scratch/``, each with one change made at run time and not kept: the three planted faults on
+acf4f85 with their patches, the other bad inputs on 9a7bcf7. The two differ only in what
+``check-gating`` prints for a failed run. On the clean tree of 9a7bcf7 ``make check-gating`` passed
+its nine runs in 90 s at ``CHECKS_THREADS=4`` (``GATING PASS``, exit 0), and ``make check-rules``
+passed its twelve runs with the gate rules bound in, in 86 s (``RULES PASS``). Every bad input
+below was rejected with exit 2, except the last, which no check catches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 16 30 14
+
+   * - Check
+     - Bad input
+     - Command
+     - Printed on the bad input
+     - Runs failed
+   * - comparison with release 1.0
+     - ``tests/faults/tile_stage_enable_late.patch`` (stage gates one span flag late)
+     - ``make check-gating``
+     - ``stat_data is xxxxxxxxxxxxxxxx in release 1.1 and 000780007aa3fcb4 in release 1.0``
+     - 9 of 9
+   * - lane gate rule
+     - ``rtl/afs_tile_accum.sv`` with ``done_delay`` taken out of ``lane_enable``
+     - ``make check-gating``
+     - ``lane gate closed at an edge that takes a lane sum from the west``, and ``stat_data is
+       0000000000000000 in release 1.1 and 000780007aa3fcb4 in release 1.0``
+     - 9 of 9
+   * - history reset rule
+     - ``tests/faults/tile_history_reset.patch`` (history gate without the tile reset)
+     - ``make check-gating``
+     - ``history not clear when the tile reset ends (13 pixels not zero)``, no port differs
+     - 7 of 9
+   * - idle history rule
+     - ``rtl/afs_tile.sv`` with the history countdown loaded with 2 in place of 3
+     - ``make check-gating``
+     - ``history gate closed with the band enabled and pixels left in its newest 3 beats``, and
+       ``stat_data is 0007600079692958 in release 1.1 and 000780007aa3fcb4 in release 1.0``
+     - 9 of 9
+   * - stage gate rule, closed
+     - ``tests/faults/tile_stage_enable_late.patch``
+     - ``make check-gating``
+     - ``pre-add gate closed at an edge that loads a value in span``
+     - 9 of 9
+   * - stage gate rule, open
+     - ``rtl/afs_tile.sv`` with every stage enable tied to 1
+     - ``make check-gating``
+     - ``pre-add gate open at an edge that loads a value outside every span``, while every run ends
+       on ``DIFFERENTIAL PASS``
+     - 9 of 9
+   * - held-gate run
+     - ``tests/faults/tile_lane_valid_gated.patch`` (lane-sum valid bit behind the lane gate)
+     - ``make check-gating``
+     - ``sum_out_valid of the held tile is 0000000000000000, release 1.0 gives 0000000000000001``
+     - 1 of 9 (``band_clock``)
+   * - random start
+     - ``tests/faults/tile_history_reset.patch`` with the wake-up term also taken out of
+       ``history_start``
+     - ``make check-gating GATING_TESTS="reset reset:7:random"``
+     - ``stat_data is 001ba0122dad220b in release 1.1 and 001b60123f9a1752 in release 1.0`` (random
+       start, 8 errors), ``stat_data is 000480005d3ba7bb in release 1.1 and 000480005decfff3 in
+       release 1.0`` (four states, after the reset that is followed by a frame under the loader)
+     - 2 of 2
+   * - run counts
+     - both tops with the pixel input's ``pix_valid`` tied to 0, so that both send no packet
+     - ``make check-gating PYTHON=true``, which skips the reference check
+     - ``test reset exercised 0 measured packets, at least 6 expected``
+     - 9 of 9
+   * - reference RTL
+     - the same copy, whose ``afs_top_r10.sv`` now differs from release 1.0
+     - ``make check-gating``
+     - ``REFERENCE FAIL: tests/cases/release_1_0/afs_top_r10.sv differs from the generator's
+       output``, ``GATING FAIL: reference RTL``
+     - none run
+   * - run list
+     - an empty run list
+     - ``make check-gating GATING_TESTS=``
+     - ``GATING FAIL: GATING_TESTS names no run``
+     - none run
+   * - workload shares
+     - ``CHECKS_RTL`` without ``rtl/afs_tile_accum.sv``
+     - ``make gating-shares CHECKS_RTL=...``
+     - the simulator stops on the missing module, no ``SHARE`` line
+     - the one run
+   * - none
+     - ``rtl/afs_tile.sv`` with the wake-up term taken out of ``history_start``
+     - ``make check-gating``
+     - ``GATING PASS``
+     - 0 of 9
+
+The history fault shows at no port because the wake-up term clears the history when the band is
+enabled, which a commit must do before any frame after a reset is measured. The wake-up term alone
+is not seen by any run either: the history countdown is held while the band clock is stopped, so a
+band that wakes up finishes it on idle beats before its first line, and the reset term clears the
+history from any start state. The term matters only without the reset term, as the random start row
+shows. In four states an unknown gate enable pulses the gated clock, which clears the history at
+power-up in simulation whatever the enable, so the power-up case is reached only by the random start
+runs, in which the simulator draws the tiles' registers at random.
+
+The lane-sum valid fault cannot show at a port or in a passive rule, because the lane gate opens at
+every edge at which the bit can change (its enable holds ``sum_out_valid`` itself). The ``band_clock``
+run holds every group gate of ``u_tile_r1_l1`` closed for four frames, with ``force`` on the gate
+enables and on the accumulator clock, and compares each register of that tile that must stay on the
+band clock (input captures, span flags, ``acc_done``, ``sum_out_valid``) with release 1.0 at every
+cycle. The ports are not compared while the gates are held, since that band's records change.
+
+.. list-table:: Planted faults of the gates against the project's checks
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Fault
+     - check-rules, locked rules alone
+     - check-rules with the gate rules
+     - sign-off bench
+     - check-gating
+   * - history without the reset
+     - passes 12 of 12
+     - fails 4 of 12 (commit, backpressure, bands, resets)
+     - not run
+     - fails 7 of 9
+   * - stage gates one flag late
+     - fails 11 of 12 (reset_cycles passes)
+     - fails 11 of 12
+     - fails 11 of 12
+     - fails 9 of 9
+   * - lane-sum valid behind the lane gate
+     - passes 12 of 12
+     - passes 12 of 12
+     - not run
+     - fails 1 of 9
+   * - coring loaded without a write (ported to the gated settings)
+     - not run
+     - fails workload and windows, the two runs made, on ``coring changed to 16 without a write to
+       address 11``
+     - fails 10 of 12
+     - not run
+
+The sign-off command's fault check was run on the four new ``[[fault]]`` entries alone, in two
+configurations that held only them and the design (the one of the bench entry also held the macro
+entries, without which the clean bench does not elaborate). All four passed: each patched copy
+failed with its message and the clean copy passed (3 min 59 s and 2 min 15 s at ``-j 2`` and
+``-j 4``). The sign-off bench of the stage fault and of the coring fault was also run alone in the
+patched copies with ``--only design,bench`` (1 min 14 s each). The whole fault check of the
+configuration, with the four older faults, was not run.
