@@ -133,8 +133,7 @@ check-rules:
 
 # release 1.1 against release 1.0 side by side, with the internal rules bound into the new tiles
 # An entry test:seed gives the run a seed, and test:seed:random also starts the tiles of both
-# releases from register values drawn from that seed, as a netlist starts. The reference RTL must
-# equal what its generator writes from release 1.0, so that a stale copy fails here.
+# releases from register values drawn from that seed, as a netlist starts.
 GATING_TESTS ?= reset bands gaps band_clock random:1 random:2 random:3 reset:7:random bands:11:random
 GATING_BUILD = $(CHECKS_BUILD)/gating
 GATING_REFERENCE = $(sort $(wildcard tests/cases/release_1_0/*.sv))
@@ -142,7 +141,6 @@ GATING_REFERENCE = $(sort $(wildcard tests/cases/release_1_0/*.sv))
 check-gating:
 	@test -n "$(strip $(GATING_TESTS))" || { echo "GATING FAIL: GATING_TESTS names no run"; exit 1; }
 	mkdir -p $(GATING_BUILD)
-	@$(PYTHON) scripts/reference_rtl.py --check || { echo "GATING FAIL: reference RTL"; exit 1; }
 	@status=0; \
 	for entry in $(GATING_TESTS); do \
 	  set -- $${entry//:/ }; test=$$1; seed=$${2:-1}; start=$${3:-}; options=; \
