@@ -15,7 +15,7 @@ SIGNOFF_FLAGS ?= --release
 
 # Every level is rebuilt to GDS and judged by the sign-off command, then by the project's own
 # checks of what the command does not measure.
-SIGNOFF_STEPS = signoff-tile signoff-top check-latency check-reset-x check-gating check-slvt check-scan \
+SIGNOFF_STEPS = signoff-tile signoff-top check-latency check-reset-x check-reference check-gating check-slvt check-scan \
 	afs_top-flat-timing check-clocks check-layout
 
 .PHONY: check-bumps ci signoff signoff-tile signoff-top check-layout model cases bench mutants early-tile early-top afs_tile-picture afs_top-flat-timing afs_top-picture
@@ -176,6 +176,14 @@ ci-floorplan: ci-top-place
 early-top: ci-top-place
 	$(SIGNOFF) run signoff/afs_top.toml -j $(CI_THREADS) -D tile_views=build/ci/afs_tile/views \
 		--early build/ci/afs_top/afs_top_placed.def --out $(SIGNOFF_OUT)/afs_top.early
+
+# The reference RTL of release 1.0 that check-gating compares against must equal what its
+# generator writes from that release, so that a stale copy fails. It reads the history, which a
+# clone holds.
+.PHONY: check-reference
+
+check-reference:
+	$(PYTHON) scripts/reference_rtl.py --check
 
 # power of each level by kind of cell and by register group, from the sign-off run's power report
 CELL_LEFS = $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
