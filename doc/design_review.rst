@@ -6,9 +6,11 @@ through it and recomputing its budgets. Cases R1 to R8 and m1 to m5 come from th
 S5 come from a second review of the fixed plan. Cases F1 to F4 were found later, by sign-off runs and
 testbench runs on the built design. Cases E1 to E5 are the mutants that survived the mutant check of
 the whole sign-off run of commit c6f2d82, which caught 26 of 30 mutants drawn over all modules and 19
-of 20 in control logic. The fixes are part of Merula-AFS specification and Merula-AFS interface. A case
+of 20 in control logic. Cases G1 to G5 come from the review of the clock gating of release 1.1. The
+fixes are part of Merula-AFS specification and Merula-AFS interface. A case
 is covered by a testbench run (``+test=NAME``), by the rules that ``make check-rules`` binds into the
-testbench, by a layout check or by a check of the sign-off run.
+testbench, by the comparison of release 1.1 with release 1.0 that ``make check-gating`` runs, by a
+layout check or by a check of the sign-off run.
 
 No input that keeps to the interface lets a port show any of these five mutants. The sign-off bench
 may not reach inside the design and the mutants run on a flat netlist, so a rule that catches one of
@@ -238,3 +240,52 @@ them acts in the rules check and in its planted fault, and the sign-off figures 
        bands 0 to 2 with band 3's level, and 10 of the 12 testbench runs fail on it.
      - rules check (a tile setting changes only at a write to its address or at reset), faults
        ``tile_coring_write`` and ``tile_coring_write_ports``
+   * - G1
+     - serious
+     - The tile input register gated by "a valid beat": the enable for the edge that loads a line's
+       first beat comes from the valid captured one cycle before, which is 0 after the idle beats, so
+       beat 0 of every line is lost. Driving the gate from the ``beat_valid`` port instead puts a
+       500 um broadcast path onto a gate enable that needs it about 100 ps earlier.
+     - The tile input register stays on the band clock. Only the history is gated, by the captured
+       valid of the beat in the input register or the idle count, a register-to-gate path inside the
+       tile.
+     - every testbench run (bit-exact records), ``make check-gating`` (every output against release
+       1.0), gating checks of the sign-off timing
+   * - G2
+     - serious
+     - The history no longer takes zeroed beats during reset or while its band is off. With x0 = 0 and
+       y0 = 0 after a reset from a running state, or after a band is enabled, lane 0 reads old or
+       unknown pixels for pixels -9 to -1 of line 0, and in four-state simulation the unknown value
+       reaches the tracker's filter and stays.
+     - The history's enable holds the tile's reset and the first band-clock edge after the band
+       enable rises, each of which also starts the idle count, so the history is cleared to zeros as
+       in release 1.0.
+     - ``make check-gating`` (reset and band-enable runs with grids at x0 = 0, y0 = 0, and the rule
+       that the history holds zeros when the tile's reset ends), fault ``tile_history_reset``,
+       ``make check-reset-x`` on the routed netlists
+   * - G3
+     - medium
+     - A filter stage enabled by the span flag of the value that it already holds stays closed at the
+       edge that should load the span's first pixel, so every span that follows an out-of-span beat
+       takes a stale value.
+     - Each stage's enable is the flag one position upstream, at the stage's input, so the gate is
+       open at each edge that loads a value that will be accumulated.
+     - ``test=windows``, ``make check-gating`` (windows at x0 = 0 and with gaps), faults
+       ``tile_stage_enable_late`` and ``tile_stage_enable_late_ports``
+   * - G4
+     - medium
+     - The lane-sum valid bit behind a gate that closes after the span end stays 1, so the band span
+       sum's valid no longer pulses, and it is unknown from power-up until the first span.
+     - The valid bit stays on the band clock with its reset. Only the energy and count bits are gated,
+       and their gate also opens at the edge after a sum, which clears them.
+     - every testbench run (one record update a span), ``make check-gating`` (lane gate rule and the
+       run with the lane gate held), fault ``tile_lane_valid_gated``, ``make check-reset-x``
+   * - G5
+     - medium
+     - With the band gate's enable captures and the reset pipeline on the band clock, a band disabled
+       and later re-enabled never wakes, and its loader writes and resets are lost.
+     - Three clocks: the free-running ``clk`` for the enable captures and the reset pipeline, as in
+       release 1.0, the band clock for the input register, the flags and the gate enables, and the
+       group clocks behind the new gates.
+     - ``test=bands``, ``make check-gating`` (band enable and disable), rules check (a disabled band's
+       tile clock pulses only for a configuration write or a reset), fault ``tile_gate_open``
