@@ -67,7 +67,11 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 15
+
+# Repair aims 20% inside the 150 ps transition limit, because the extracted routes of the long
+# scan enable and channel nets read up to 190 ps where the estimates had met it.
+export SLEW_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_modes.tcl

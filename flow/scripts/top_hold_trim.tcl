@@ -62,6 +62,16 @@ foreach end $ends {
 }
 puts "hold trim: $removed buffers removed"
 
+# transitions of the test enables
+# Case analysis holds scan_en and test_mode in both modes, so the estimates give their trees no
+# wire and repair leaves them alone, while sign-off still holds them to the 150 ps limit. An
+# inverter of the scan enable tree drove 78 um at 250 ps. The trees are repaired with the case
+# analysis lifted for the moment.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
