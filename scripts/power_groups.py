@@ -175,7 +175,12 @@ def main():
             continue
         kind = kind_of(master, name in clock_cells)
         found = groups.get(name, set())
-        group = next(iter(found)) if len(found) == 1 else ("shared" if found else "unconnected")
+        if kind == "macros":
+            group = "macros"
+        elif len(found) == 1:
+            group = next(iter(found))
+        else:
+            group = "shared" if found else "to ports and macros only"
         by_kind[kind] += watts
         by_group[group][kind] += watts
         total += watts
