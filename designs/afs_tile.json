@@ -50,7 +50,18 @@
     "seconds": 40,
     "instance": "dut.u_tile_r0_l0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=commit",
+      "+test=backpressure",
+      "+test=phase_detect",
+      "+test=bands",
+      "+test=windows",
+      "+test=saturation",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_cycles",
+      "+test=overrun"
     ]
   },
   "spec": "doc/plan.rst",
