@@ -1107,6 +1107,9 @@ Budgets
      - Budget
    * - cycle
      - 909 ps, less 27 ps setup uncertainty and 5% OCV on cells and nets
+   * - data transition
+     - 150 ps on every data pin of both levels, a sixth of the period, below the library's last
+       table step of 160 to 320 ps and with room for crosstalk, which no step estimates
    * - broadcast
      - one cycle from the broadcast register to the farthest tile input, about 320 um of wire (at
        most 500 um)
