@@ -61,6 +61,10 @@ afs_tile-picture: afs_tile-final-def
 # timing across both levels, from each level's routed netlist and the sign-off command's parasitics
 # The flow's own extraction differs from sign-off's by up to 22 ps on the top's port paths, so the
 # flat run and the clock arrivals read sign-off's, and run after it.
+# The port delays count from the register that sign-off's timing of the top takes as the mean
+# arrival, named in constraints resolved on the top with its tile views. In the flat design the
+# tile flops would pull the mean about 35 ps later than the top's own registers, which the chip's
+# tree does not follow (integration notes, section Clock insertion).
 afs_top_FLAT_REPORTS = $(BUILD_DIR)/afs_top/flat
 afs_tile_FINAL = $(BUILD_DIR)/afs_tile/orfs/results/asap7/afs_tile/base/6_final
 afs_top_FINAL = $(BUILD_DIR)/afs_top/orfs/results/asap7/afs_top/base/6_final
@@ -72,11 +76,16 @@ afs_top-flat-timing:
 	@$(signoff_spef_test)
 	mkdir -p $(afs_top_FLAT_REPORTS)
 	for mode in func shift; do \
+		TIMING_MODE=$$mode LIB_FILES="$$(TILE_VIEWS=$(BUILD_DIR)/afs_tile/views $(call orfs,afs_top) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+		NETLIST=$(afs_top_FINAL).v DESIGN=afs_top SPEF=$(call signoff_spef,afs_top) \
+		MODE_SDC=$(CURDIR)/constraints/afs_top_$$mode.sdc SDC_OUT=$(afs_top_FLAT_REPORTS)/$$mode.resolved.sdc \
+		$(STA) -no_splash -threads 1 -exit flow/scripts/mode_sdc.tcl > $(afs_top_FLAT_REPORTS)/$$mode.sdc.log 2>&1 \
+		|| { tail -n 3 $(afs_top_FLAT_REPORTS)/$$mode.sdc.log; exit 1; }; \
 		SLOW_LIB_FILES="$(filter-out %afs_tile_slow.lib,$(call level_setting,afs_top,SLOW_LIB_FILES))" \
 		FAST_LIB_FILES="$(filter-out %afs_tile_fast.lib,$(call level_setting,afs_top,FAST_LIB_FILES))" \
 		TILE_NETLIST=$(afs_tile_FINAL).v TILE_SPEF=$(call signoff_spef,afs_tile) \
 		TOP_NETLIST=$(afs_top_FINAL).v TOP_SPEF=$(call signoff_spef,afs_top) \
-		MODE=$$mode MODE_SDC=$(CURDIR)/constraints/afs_top_$$mode.sdc FLAT_REPORTS=$(afs_top_FLAT_REPORTS) \
+		MODE=$$mode MODE_SDC=$(afs_top_FLAT_REPORTS)/$$mode.resolved.sdc FLAT_REPORTS=$(afs_top_FLAT_REPORTS) \
 		$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit flow/scripts/flat_timing.tcl \
 		> $(afs_top_FLAT_REPORTS)/$$mode.log 2>&1 || exit 1; \
 		cat $(afs_top_FLAT_REPORTS)/$$mode.summary.txt; \

@@ -128,5 +128,33 @@ source [file join [file dirname [info script]] top_modes.tcl]
 # repair in both modes
 estimate_parasitics -placement
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+
+# hold at the chains' entries into the tiles
+# The tile's views hold nominal check arcs, and flat timing found the scan inputs that enter the
+# lane-0 tiles from the ports 6.3 ps short of hold at the fast corner, where the views left 10.9 ps.
+# Each of those tile pins gets two more buffers, about 24 ps at the fast corner.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set added 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_tile_r[0-3]_l0$} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match {scan_in*} [[$iterm getMTerm] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    for {set stage 0} {$stage < 2} {incr stage} {
+      set net [$iterm getNet]
+      set name scan_entry_hold_$added
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      $iterm connect $branch
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+}
+puts "hold: $added buffers ahead of the lane-0 tiles' scan inputs"
+global_connect
 detailed_placement
 check_placement -verbose
