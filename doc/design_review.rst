@@ -6,13 +6,15 @@ through it and recomputing its budgets. Cases R1 to R8 and m1 to m5 come from th
 S5 come from a second review of the fixed plan. Cases F1 to F4 were found later, by sign-off runs and
 testbench runs on the built design. Cases E1 to E5 are the mutants that survived the mutant check of
 the whole sign-off run of commit c6f2d82, which caught 26 of 30 mutants drawn over all modules and 19
-of 20 in control logic. Cases G1 to G5 come from the review of the clock gating of release 1.1. The
-fixes are part of Merula-AFS specification and Merula-AFS interface. A case
+of 20 in control logic. Cases G1 to G5 come from the review of the clock gating of release 1.1. Cases
+E6 to E11 are the mutants that survived the tile's own mutant check of release 1.1, which caught 26 of
+30 and 15 of 20, each at most one above its bar. The fixes are part of Merula-AFS specification and
+Merula-AFS interface. A case
 is covered by a testbench run (``+test=NAME``), by the rules that ``make check-rules`` binds into the
 testbench, by the comparison of release 1.1 with release 1.0 that ``make check-gating`` runs, by a
 layout check or by a check of the sign-off run.
 
-No input that keeps to the interface lets a port show any of these five mutants. The sign-off bench
+No input that keeps to the interface lets a port show any of the mutants E1 to E5. The sign-off bench
 may not reach inside the design and the mutants run on a flat netlist, so a rule that catches one of
 them acts in the rules check and in its planted fault, and the sign-off figures do not change.
 
@@ -240,6 +242,46 @@ them acts in the rules check and in its planted fault, and the sign-off figures 
        bands 0 to 2 with band 3's level, and 10 of the 12 testbench runs fail on it.
      - rules check (a tile setting changes only at a write to its address or at reset), faults
        ``tile_coring_write`` and ``tile_coring_write_ports``
+   * - E6
+     - none
+     - Tile mutant 4. ``beat_valid_q`` is stuck at 1, so the history takes every band-clock edge.
+     - None needed. The history then runs as in release 1.0, which is the reference of
+       ``make check-gating``. Only power changes.
+     - none, equivalent for every input that keeps to the interface
+   * - E7
+     - none
+     - Tile mutant 16. ``band_wake`` is inverted in ``history_start``, so the history takes every
+       edge but the first after a wake-up.
+     - None needed. The history is refilled from the input register at every later edge, and a
+       band's enable changes only between frames, so no line starts before it is refilled.
+     - none, equivalent for every input that keeps to the interface
+   * - E8
+     - none
+     - Tile mutant 19. ``rst_q`` is stuck at 0, so the tile never takes a reset.
+     - None needed in the design. The loader rewrites every setting before a measured frame, and a
+       band is enabled only before a frame, so the testbench's runs see no difference.
+     - ``make check-gating`` (random-start runs, lane gate rule)
+   * - E9
+     - none
+     - Tile mutants 20, 90 and 106. ``band_wake`` is high at every edge with the band enabled
+       (``band_enable_delayed`` inverted or stuck at 0, or its inversion in ``band_wake`` dropped).
+     - None needed. The history then runs as in release 1.0. Only power changes.
+     - none, equivalent for every input that keeps to the interface
+   * - E10
+     - none
+     - Tile mutants 99 and 107. The idle count stops counting down (99), or its bit 0 is inverted where
+       it is kept or counted down (107), so the history opens at more edges after the idle beats.
+     - None needed. At those edges the input register holds zeros, which the history would take
+       with the clock running, as in release 1.0. Only power changes.
+     - none, equivalent for every input that keeps to the interface
+   * - E11
+     - none
+     - Tile mutant 109. ``rst || sum_out_valid`` is inverted in the lane gate's enable, so
+       ``sum_out_energy`` and ``sum_out_count`` keep a sum after ``sum_out_valid`` falls, and hold their
+       unknown start until the first sum.
+     - None needed. The next tile and the record unit read the sum only with ``sum_out_valid``, which
+       stays on the band clock with its reset.
+     - none, equivalent at every port of the top
    * - G1
      - serious
      - The tile input register gated by "a valid beat": the enable for the edge that loads a line's
