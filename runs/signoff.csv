@@ -17,16 +17,16 @@ afs_tile,wire_length_um,58603.2
 afs_top,bench_blank_work_cycles,89
 afs_top,bench_cycles,20958
 afs_top,bench_pixels_per_kilocycle,4000
-afs_top,cell_area_um2,4472.2
+afs_top,cell_area_um2,4665.67
 afs_top,core_area_um2,86564.2
 afs_top,die_area_um2,90091.4
 afs_top,excepted_endpoints,336
 afs_top,exceptions,14
-afs_top,hold_slack_ns,0.010568
+afs_top,hold_slack_ns,0.010774
 afs_top,max_delays_ns,0.909
 afs_top,period_ns,0.909
-afs_top,power_mw,85.6037
-afs_top,setup_slack_ns,0.030074
+afs_top,power_mw,85.9586
+afs_top,setup_slack_ns,0.037445
 afs_top,synth_cells,21048
 afs_top,timed_endpoints,24967
-afs_top,wire_length_um,386005
+afs_top,wire_length_um,387341
