@@ -41,6 +41,10 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.62
+# Timing-driven placement buffered for the 150 ps transition limit ahead of every repair, 10% of
+# the placed area, which later repair does not take back. Placement here is driven by
+# routability, and the repairs after it meet the limit and setup.
+export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_plan.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
