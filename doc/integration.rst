@@ -88,20 +88,20 @@ cycle) in sign-off.
 wrapper, with the committed constraints of mode ``func`` and each budget moved from the reference
 register to the clock port, and compares each port group's worst setup and hold slack with those of
 the routed top at the slow and fast corners. The largest difference must stay within 5 ps. In the
-release run of release 1.0 it was 4.3 ps (``pd_valid`` hold at the slow corner), and the routed top's
-figures in the check agreed with the sign-off command's within 0.6 ps wherever its timing table names
-the port group (run record Release 1.0). The check's report is ``afs_top_view_check.txt`` in the
-views.
+release run it was @VIEW_CHECK_MAX_PS@ ps (@VIEW_CHECK_WORST_GROUP@), and the routed top's figures
+in the check agreed with the sign-off command's within @VIEW_CHECK_SIGNOFF_PS@ ps wherever its
+timing table names the port group (run record Release 1.1). In the release run of release 1.0 the
+largest difference was 4.3 ps (run record Release 1.0). The check's report is
+``afs_top_view_check.txt`` in the views.
 
 The tile's views are written without derates and from the layout flow's parasitics, as the top was
 built with them. Their check arcs are nominal, so timing by the views leaves out the tile's own
 variation on the paths into a tile. Flat timing of the top with the tile netlists covers it.
 
 The tile's views carry the transition limit of section Port timing as ``max_transition``, 150 ps on
-every output and 131.3 to 149.9 ps on every input that the tile reads, over the three corners.
+every output and 125.4 to 149.9 ps on every input that the tile reads, over the three corners.
 ``cfg_data[15]``, which the tile does not read, keeps the library's 320 ps. These values are those
-of the record run, a ``make signoff`` of commit 2d5b872 whose sign-off figures were recorded for
-release 1.1 (section Known limitations and open items).
+of the release run (run record Release 1.1).
 
 
 Clocks
@@ -229,8 +229,8 @@ edge. The south edge has no pins.
      - M4, M6
      - y = 34.1 to 151.2 um
      - ``scan_in[18:0]`` and ``pix_data`` (y = 34.1 to 119.8 um, interleaved), ``clk``, ``scan_en``,
-       ``pix_eof``, ``pix_eol``, ``pix_sof``, ``pix_sol``, ``rst_n``, ``pd_valid``, ``pix_valid``,
-       ``pd_ready``, ``pd_data``, ``test_mode`` (118 pins)
+       ``pix_sof``, ``pix_sol``, ``pix_valid``, ``pd_valid``, ``pd_ready``, ``pix_eol``, ``pd_data``
+       and ``pix_eof`` (interleaved), ``rst_n``, ``test_mode`` (118 pins)
    * - east
      - M4, M6
      - y = 52.5 to 149.0 um
@@ -239,9 +239,9 @@ edge. The south edge has no pins.
        (104 pins)
    * - north
      - M5
-     - x = 119.2 to 268.9 um
-     - ``reg_addr``, ``reg_rst_n``, ``reg_rdata``, ``scan_in[19]``, ``reg_req``, ``reg_ack``,
-       ``reg_write``, ``reg_wdata``, ``reg_clk``, ``irq``, ``scan_out[19]``, interleaved (88 pins)
+     - x = 119.2 to 283.8 um
+     - ``reg_addr``, ``reg_rst_n``, ``reg_rdata``, ``scan_in[19]``, ``reg_wdata``, ``reg_ack``,
+       ``reg_req``, ``reg_write``, ``reg_clk``, ``irq``, ``scan_out[19]``, interleaved (88 pins)
 
 The supply pins are the straps of the M8 and M9 mesh (section Power).
 
@@ -251,8 +251,8 @@ Clock insertion
 The port delays of section Port timing count from the mean arrival of their clock at the block's
 registers. The chip's clock tree must therefore drive each clock port ahead of the chip's own
 registers by that mean, the insertion delay of the block. For ``clk`` that is the mean of the top's
-own registers (``afs_top`` rows below, 493.3 ps at SS), and for ``reg_clk`` the mean of its 85
-registers (81.7 ps at SS). The chip's registers that talk to the block's ports are then clocked
+own registers (``afs_top`` rows below, 504.9 ps at SS), and for ``reg_clk`` the mean of its 85
+registers (76.7 ps at SS). The chip's registers that talk to the block's ports are then clocked
 with the block's port registers, and the skews below lie inside the port budgets. A chip tree
 built to the timing views needs no figure from the table, because each view gives the insertion
 as its clock pins' minimum and maximum clock tree path, derated early and late and measured from the
@@ -280,260 +280,258 @@ budgets. The skew is the latest arrival less the earliest.
      - 1,809 registers
      - SS
      - ``func``, ``shift``
-     - 231.1 ps
-     - 240.2 ps
-     - 249.3 ps
+     - 241.1 ps
+     - 249.5 ps
+     - 258.0 ps
+     - 16.9 ps
+   * - ``afs_tile``
+     - ``clk``
+     - 1,809 registers
+     - TT
+     - ``func``, ``shift``
+     - 166.7 ps
+     - 173.6 ps
+     - 181.1 ps
+     - 14.4 ps
+   * - ``afs_tile``
+     - ``clk``
+     - 1,809 registers
+     - FF
+     - ``func``, ``shift``
+     - 124.3 ps
+     - 131.1 ps
+     - 138.0 ps
+     - 13.7 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4,893 registers
+     - SS
+     - ``func``, ``shift``
+     - 487.6 ps
+     - 504.9 ps
+     - 541.0 ps
+     - 53.5 ps
+   * - ``afs_top``
+     - ``clk``
+     - 16 tile clock pins
+     - SS
+     - ``func``, ``shift``
+     - 261.3 ps
+     - 269.9 ps
+     - 282.1 ps
+     - 20.9 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4 SRAM clock pins
+     - SS
+     - ``func``, ``shift``
+     - 558.3 ps
+     - 568.2 ps
+     - 578.2 ps
+     - 19.9 ps
+   * - ``afs_top``
+     - ``reg_clk``
+     - 85 registers
+     - SS
+     - ``func``, ``shift``
+     - 76.0 ps
+     - 76.7 ps
+     - 77.5 ps
+     - 1.5 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4,893 registers
+     - TT
+     - ``func``, ``shift``
+     - 344.1 ps
+     - 361.2 ps
+     - 383.7 ps
+     - 39.6 ps
+   * - ``afs_top``
+     - ``clk``
+     - 16 tile clock pins
+     - TT
+     - ``func``, ``shift``
+     - 187.5 ps
+     - 195.7 ps
+     - 203.6 ps
+     - 16.0 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4 SRAM clock pins
+     - TT
+     - ``func``, ``shift``
+     - 397.2 ps
+     - 402.7 ps
+     - 408.4 ps
+     - 11.2 ps
+   * - ``afs_top``
+     - ``reg_clk``
+     - 85 registers
+     - TT
+     - ``func``, ``shift``
+     - 53.7 ps
+     - 54.7 ps
+     - 55.4 ps
+     - 1.7 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4,893 registers
+     - FF
+     - ``func``, ``shift``
+     - 261.5 ps
+     - 278.7 ps
+     - 293.4 ps
+     - 31.9 ps
+   * - ``afs_top``
+     - ``clk``
+     - 16 tile clock pins
+     - FF
+     - ``func``, ``shift``
+     - 144.4 ps
+     - 152.3 ps
+     - 162.7 ps
      - 18.2 ps
-   * - ``afs_tile``
-     - ``clk``
-     - 1,809 registers
-     - TT
-     - ``func``, ``shift``
-     - 158.6 ps
-     - 167.5 ps
-     - 175.3 ps
-     - 16.6 ps
-   * - ``afs_tile``
-     - ``clk``
-     - 1,809 registers
-     - FF
-     - ``func``, ``shift``
-     - 118.5 ps
-     - 127.1 ps
-     - 133.9 ps
-     - 15.4 ps
-   * - ``afs_top``
-     - ``clk``
-     - 4,893 registers
-     - SS
-     - ``func``, ``shift``
-     - 472.4 ps
-     - 493.3 ps
-     - 531.6 ps
-     - 59.2 ps
-   * - ``afs_top``
-     - ``clk``
-     - 16 tile clock pins
-     - SS
-     - ``func``, ``shift``
-     - 288.0 ps
-     - 301.7 ps
-     - 316.7 ps
-     - 28.7 ps
-   * - ``afs_top``
-     - ``clk``
-     - 4 SRAM clock pins
-     - SS
-     - ``func``, ``shift``
-     - 409.3 ps
-     - 479.5 ps
-     - 549.9 ps
-     - 140.6 ps
-   * - ``afs_top``
-     - ``reg_clk``
-     - 85 registers
-     - SS
-     - ``func``, ``shift``
-     - 80.9 ps
-     - 81.7 ps
-     - 82.4 ps
-     - 1.6 ps
-   * - ``afs_top``
-     - ``clk``
-     - 4,893 registers
-     - TT
-     - ``func``, ``shift``
-     - 335.2 ps
-     - 355.1 ps
-     - 380.9 ps
-     - 45.7 ps
-   * - ``afs_top``
-     - ``clk``
-     - 16 tile clock pins
-     - TT
-     - ``func``, ``shift``
-     - 209.3 ps
-     - 220.0 ps
-     - 228.9 ps
-     - 19.6 ps
-   * - ``afs_top``
-     - ``clk``
-     - 4 SRAM clock pins
-     - TT
-     - ``func``, ``shift``
-     - 300.5 ps
-     - 348.2 ps
-     - 395.9 ps
-     - 95.4 ps
-   * - ``afs_top``
-     - ``reg_clk``
-     - 85 registers
-     - TT
-     - ``func``, ``shift``
-     - 56.6 ps
-     - 57.4 ps
-     - 58.1 ps
-     - 1.5 ps
-   * - ``afs_top``
-     - ``clk``
-     - 4,893 registers
-     - FF
-     - ``func``, ``shift``
-     - 256.9 ps
-     - 276.3 ps
-     - 295.4 ps
-     - 38.5 ps
-   * - ``afs_top``
-     - ``clk``
-     - 16 tile clock pins
-     - FF
-     - ``func``, ``shift``
-     - 159.6 ps
-     - 172.7 ps
-     - 182.6 ps
-     - 23.0 ps
    * - ``afs_top``
      - ``clk``
      - 4 SRAM clock pins
      - FF
      - ``func``, ``shift``
-     - 237.7 ps
-     - 272.9 ps
-     - 308.1 ps
-     - 70.4 ps
+     - 304.1 ps
+     - 307.4 ps
+     - 311.0 ps
+     - 6.8 ps
    * - ``afs_top``
      - ``reg_clk``
      - 85 registers
      - FF
      - ``func``, ``shift``
-     - 43.0 ps
-     - 43.8 ps
-     - 44.5 ps
-     - 1.5 ps
+     - 41.1 ps
+     - 42.3 ps
+     - 43.1 ps
+     - 1.9 ps
    * - flat
      - ``clk``
      - 33,837 registers
      - SS
-     - ``func``
-     - 472.4 ps
-     - 527.9 ps
-     - 559.9 ps
-     - 87.5 ps
+     - ``func``, ``shift``
+     - 487.6 ps
+     - 511.0 ps
+     - 541.0 ps
+     - 53.5 ps
    * - flat
      - ``clk``
      - 4 SRAM clock pins
      - SS
-     - ``func``
-     - 409.3 ps
-     - 479.5 ps
-     - 549.9 ps
-     - 140.6 ps
+     - ``func``, ``shift``
+     - 558.3 ps
+     - 568.2 ps
+     - 578.2 ps
+     - 19.9 ps
    * - flat
      - ``reg_clk``
      - 85 registers
      - SS
-     - ``func``
-     - 80.9 ps
-     - 81.7 ps
-     - 82.4 ps
-     - 1.6 ps
-   * - flat
-     - ``clk``
-     - 33,837 registers
-     - TT
-     - ``func``
-     - 335.2 ps
-     - 378.2 ps
-     - 399.9 ps
-     - 64.7 ps
-   * - flat
-     - ``clk``
-     - 4 SRAM clock pins
-     - TT
-     - ``func``
-     - 300.5 ps
-     - 348.2 ps
-     - 395.9 ps
-     - 95.4 ps
-   * - flat
-     - ``reg_clk``
-     - 85 registers
-     - TT
-     - ``func``
-     - 56.6 ps
-     - 57.4 ps
-     - 58.1 ps
+     - ``func``, ``shift``
+     - 76.0 ps
+     - 76.7 ps
+     - 77.5 ps
      - 1.5 ps
    * - flat
      - ``clk``
      - 33,837 registers
+     - TT
+     - ``func``, ``shift``
+     - 344.1 ps
+     - 363.9 ps
+     - 383.7 ps
+     - 39.6 ps
+   * - flat
+     - ``clk``
+     - 4 SRAM clock pins
+     - TT
+     - ``func``, ``shift``
+     - 397.2 ps
+     - 402.7 ps
+     - 408.4 ps
+     - 11.2 ps
+   * - flat
+     - ``reg_clk``
+     - 85 registers
+     - TT
+     - ``func``, ``shift``
+     - 53.7 ps
+     - 54.7 ps
+     - 55.4 ps
+     - 1.7 ps
+   * - flat
+     - ``clk``
+     - 33,837 registers
      - FF
-     - ``func``
-     - 256.9 ps
-     - 292.8 ps
-     - 312.2 ps
-     - 55.3 ps
+     - ``func``, ``shift``
+     - 261.5 ps
+     - 279.4 ps
+     - 296.7 ps
+     - 35.2 ps
    * - flat
      - ``clk``
      - 4 SRAM clock pins
      - FF
-     - ``func``
-     - 237.7 ps
-     - 272.9 ps
-     - 308.1 ps
-     - 70.4 ps
+     - ``func``, ``shift``
+     - 304.1 ps
+     - 307.4 ps
+     - 311.0 ps
+     - 6.8 ps
    * - flat
      - ``reg_clk``
      - 85 registers
      - FF
-     - ``func``
-     - 43.0 ps
-     - 43.8 ps
-     - 44.5 ps
-     - 1.5 ps
+     - ``func``, ``shift``
+     - 41.1 ps
+     - 42.3 ps
+     - 43.1 ps
+     - 1.9 ps
 
 ``afs_tile`` is the tile alone, and ``afs_top`` is the top with each tile as its Liberty view, whose
 clock pin counts as a macro pin. The flat level is the top with its sixteen tiles as routed
 netlists, each with its own parasitics, so its ``clk`` registers include the 28,944 tile flops. Its
 SRAM and ``reg_clk`` figures equal those of ``afs_top``. Release 1.1 adds clock gates to the trees
 of both levels (Merula-AFS specification, section Clock gating). Against the release run of release
-1.0 (run record Release 1.0), the record run puts the tile's insertion at SS at 240.2 ps instead of
-182.4 ps and its skew at 18.2 ps instead of 9.2 ps, and the mean of the top's own registers at 493.3
-ps instead of 425.7 ps.
+1.0 (run record Release 1.0), the tile's insertion at SS rises from 182.4 to 249.5 ps and its skew
+from 9.2 to 16.9 ps, and the mean of the top's own registers from 425.7 to 504.9 ps.
 
-The top's tree reaches the tile clock pins about 192 ps ahead of its own registers at SS (301.7
-against 493.3 ps), less than the tile's own insertion delay (240.2 ps). In the flat level the tile flops are
-clocked at a mean of 533.7 ps at SS, 40.4 ps after the top's own registers, so they move the flat
-mean 34.6 ps later than the top's. The tree builder leaves the tiles of lane 0, next to the clock
-port, on a shorter branch. After the tree the layout flow therefore puts buffers ahead of each tile
-branch that arrives more than 25 ps before the latest one, one at a time until none does. It added
-nine in the record run, and the tile clock pins then span 28.7 ps at SS. Each SRAM clock pin is
-driven by a buffer of its own beside a leaf buffer of the tree. In the record run SRAMs 0 and 1 hang
-from a later branch than SRAMs 2 and 3, so they are clocked at 546.4 and 549.9 ps against 409.3 and
-412.6 ps at SS. The port budgets count from the mean of the top's own registers.
+The top's tree reaches the tile clock pins about 235 ps ahead of its own registers at SS (269.9
+against 504.9 ps), a little less than the tile's own insertion delay (249.5 ps). In the flat level
+the tile flops are clocked at a mean of 512.0 ps at SS, 7.1 ps after the top's own registers, so
+they move the flat mean 6.1 ps later than the top's. The tree builder leaves the tiles of lane 0,
+next to the clock port, on a shorter branch. After the tree the layout flow therefore puts buffers
+ahead of each tile branch that arrives more than 25 ps before the latest one, one at a time until
+none does. It added six in the release run, and the routed tile clock pins span 20.9 ps at SS. Each
+SRAM clock pin is driven by a buffer of its own beside a leaf buffer of the tree, SRAMs 0 and 1
+beside one leaf and SRAMs 2 and 3 beside another. At SS SRAMs 0 and 1 are clocked at 562.0 and
+558.3 ps, and SRAMs 2 and 3 at 574.3 and 578.2 ps, all after the mean of the top's own registers.
+The port budgets count from that mean.
 
-In the flat level the earliest ``clk`` register is the top's ``u_config_loader.cfg_data[4]`` at every
-corner. The latest is ``u_fir.gen_group[2].tree_partial[25]`` of tile ``u_tile_r3_l1`` at SS and TT,
-and ``u_fir.gen_coef[9].product_sum[1]`` of tile ``u_tile_r0_l3`` at FF. In the top alone the earliest
-is ``u_config_loader.cfg_data[4]`` at every corner, and the latest is
-``u_broadcast.channel_data[68]`` at SS and ``u_broadcast.channel_data[42]`` at TT and FF. In the tile
-alone the earliest is ``u_fir.gen_coef[7].product_sum[16]`` at SS and ``u_config.coefficient[43]`` at
-TT and FF, and the latest is ``u_fir.gen_group[2].tree_partial[25]`` at SS and TT and
-``u_fir.gen_coef[9].product_sum[1]`` at FF. The ``reg_clk`` registers span from
-``u_reg_bridge.reg_rdata[15]`` to ``u_reg_bridge.reg_rdata[8]``.
+In the flat level the earliest ``clk`` register is the top's ``u_config_loader.cfg_data[10]`` at
+every corner. The latest is the top's ``u_record_b2.memory_write`` at SS and ``u_record_b3.add_q``
+at TT, and ``u_fir.hist_pixels[84]`` of tile ``u_tile_r0_l3`` at FF. In the top alone the earliest
+is ``u_config_loader.cfg_data[10]`` at every corner, and the latest is ``u_record_b2.memory_write``
+at SS and ``u_record_b3.add_q`` at TT and FF. In the tile alone the earliest is
+``u_flags.span_first_delay[5]`` at SS and ``u_fir.gen_coef[2].product_sum[7]`` at TT and FF, and the
+latest is ``u_fir.hist_pixels[84]`` at every corner. The ``reg_clk`` registers span from
+``u_reg_bridge.request_wdata_q[17]`` to ``u_reg_bridge.reg_rdata[9]`` at SS and TT, and to
+``u_reg_bridge.reg_rdata[13]`` at FF.
 
 Modes ``func`` and ``shift`` give the same arrival at every pin, because they differ only in case
 analysis and clock periods. Both modes define both clocks, and neither ``scan_en`` nor ``test_mode``
 stops a clock, so every register and macro clock pin must see its clock in both modes. ``make
 check-clocks`` fails on a pin that has none, and on a missing input.
 
-The figures come from ``make check-clocks`` in the record run. It reads each level's routed netlist
-(``6_final.v``) and the parasitics that the sign-off command extracted from it in OpenSTA, one corner
-and mode a session, with the libraries of the flow's corners and the tile views of that run. The two
-modes gave identical figures for the tile and the top. The record run was stopped before the flat
-level's ``shift`` sessions wrote their figures, so the flat level was checked in ``func`` only. The
-top's mean ``clk`` and ``reg_clk`` arrivals at SS equal those of the sign-off report (493.3 and
-81.7 ps).
+The figures come from ``make check-clocks`` on the layouts of the release run. It reads each
+level's routed netlist (``6_final.v``) and the parasitics that the sign-off command extracted from it
+in OpenSTA, one corner and mode a session, with the libraries of the flow's corners and the tile
+views of that run. The two modes gave identical figures at every level. The top's mean ``clk`` and
+``reg_clk`` arrivals at SS equal those of the sign-off report (504.9 and 76.7 ps).
 
 Scan
 ----
@@ -571,8 +569,10 @@ test reaches them by its own path. The reset synchronizer flops are on no chain.
 Chains 0 to 17 pass data unchanged from ``scan_in`` to ``scan_out``, and chains 18 and 19 invert it.
 The kit's scan flop has only an inverting output, so the inversion follows from each chain's flops
 and buffers, as the traced list gives it. Lengths and inversion are those that ``make check-scan``
-traced and shifted in the record run. ``scan_in[18:0]`` enter on the west edge and
-``scan_out[18:0]`` leave on the east edge, and chain 19's ports are on the north edge.
+traced and shifted on the layouts of the record run (section Known limitations and open items), and
+the layout flow's chain lists of the release run give the same lengths. ``scan_in[18:0]`` enter on
+the west edge and ``scan_out[18:0]`` leave on the east edge, and chain 19's ports are on the north
+edge.
 
 A test runs in three steps:
 
@@ -590,7 +590,7 @@ Power
 ``afs_top`` has one supply (``VDD``, 0.7 V) and one ground (``VSS``). Its power grid is a mesh of
 M8 and M9 straps of 1.8 um, a pair every 8 um, and the chip connects to it there. M8 and M9 carry no
 signals. The static IR drop inside the block is held to 3% of the supply on each rail, split between
-the two levels, whose drops add. The drops below are those of the record run.
+the two levels, whose drops add. The drops below are those of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -605,20 +605,20 @@ the two levels, whose drops add. The drops below are those of the record run.
      - 1.0%
      - the tile's M6 supply straps where the top's M7 straps cross them, every 10.8 um along each
        strap
-     - 0.27%
-     - 0.22%
+     - 0.30%
+     - 0.29%
    * - ``afs_top``
      - 2.0%
      - the SoC's bumps, down to the tile supply pins and the top's own cells
-     - 1.67%
-     - 1.47%
+     - @IR_TOP_VDD@
+     - @IR_TOP_VSS@
 
 The analysis of the top assumes a regular bump array over the block, each rail's bumps 50 um apart in
 x and y: ``VDD`` at x = 18.7 + 50i, y = 25 + 50j and ``VSS`` at x = 30.7 + 50i, y = 50 + 50j (um, from
 the die's lower left corner), 36 ``VDD`` and 27 ``VSS`` bumps over the die. Each bump stands on a
-16 um pad, which covers an M9 strap of its rail. At the workload power of the record run (85.6 mW
-at the typical corner, each tile at 3.60 mW and the SRAMs taken at 3 mW each on top of their Liberty
-power) each rail carries about 122 mA at 0.7 V, on average 3.4 mA a ``VDD`` bump and 4.5 mA a ``VSS``
+16 um pad, which covers an M9 strap of its rail. At the workload power of the release run (87.3 mW
+at the typical corner, each tile at 3.69 mW and the SRAMs taken at 3 mW each on top of their Liberty
+power) each rail carries about 125 mA at 0.7 V, on average 3.5 mA a ``VDD`` bump and 4.6 mA a ``VSS``
 bump. The clock gates of release 1.1 brought the workload power down from 114.3 mW for the block and
 4.93 mW a tile in the release run of release 1.0 (run record Release 1.0).
 
@@ -662,12 +662,11 @@ and Configuration loader, and the vertical blank leaves far more time than they 
 Known limitations and open items
 --------------------------------
 
-Each item names the run that shows it. The record run is ``make signoff`` of commit 2d5b872, started
-at 13:32 UTC on 2026-12-26, from which the sign-off figures of release 1.1 were recorded. It was
-stopped during ``make check-clocks``, after the flat level's ``func`` sessions, so ``check-layout``
-did not run. Before that its tile sign-off failed the mutant check, which failed the top's check of
-the levels below it, and its flat timing failed. The release run of release 1.0 is recorded in the
-run record Release 1.0.
+Each item names the run that shows it. The release run is ``make signoff`` of a clean clone under
+``--release``, followed by ``make handoff`` (run record Release 1.1). The record run is
+``make signoff`` of commit 2d5b872, whose layouts were built before the tile flow of commit efd25b7
+and the top flow of commit a80cb06, and only its scan check is cited here. The release run of
+release 1.0 is recorded in the run record Release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -676,68 +675,73 @@ run record Release 1.0.
    * - Item
      - Limitation and run
    * - flat timing
-     - Flat timing of mode ``func`` missed setup at the slow corner by 17.4 ps, from ``stat_ready`` to
-       ``u_readout.stat_data[11]``, and mode ``shift`` was not timed, because the step stops at the
-       first mode that fails (record run, ``afs_top-flat-timing``). Read on the flat netlist, the
-       constraints count the port budgets from a register at the flat level's mean arrival, whose
-       clock arrives 40.3 ps later at SS than that of the reference register in the top's sign-off
-       (section Clock insertion). The top's sign-off meets the same path with +32.2 ps.
+     - Flat timing passes in both modes. Mode ``func`` leaves +24.6 ps of setup at the slow corner,
+       from ``stat_ready`` to ``u_readout.stat_data[8]``, and +6.9 ps of hold at the fast corner,
+       from ``scan_in[5]`` into tile r1_l0 (release run, ``afs_top-flat-timing``). The constraints
+       are first read on the top with its tile views, as in the top's sign-off, and the resolved
+       constraints name the reference registers of the port budgets as pins. The budgets therefore
+       count from a register at the mean arrival of the top's own registers, and not from the flat
+       level's mean, which counts the tile flops as well (section Clock insertion). The top's
+       sign-off leaves +29.9 ps on the same input.
    * - thin hold margin
-     - The top's worst hold slack in sign-off is +10.6 ps, on its own scan path from
-       ``u_tracker.mac_weight[1]`` to ``u_tracker.mac_weight[3]``, and +10.9 ps on ``scan_in[1]``
-       into tile r0_l0, both at the fast corner. Flat timing of mode ``func`` gave +3.2 ps at the
-       fast corner, on the output ``irq`` (record run, sign-off of ``afs_top`` and
-       ``afs_top-flat-timing``). A chip that drives the scan inputs later than the budget's minimum
-       of 0 ps gains margin.
+     - The top's worst hold slack in sign-off is +9.1 ps, from ``reg_wdata[28]`` to
+       ``u_reg_bridge.request_wdata_q[28]``, and the tile's is +10.0 ps, on its own scan path from
+       ``u_config.coefficient[2]`` to ``u_config.coefficient[1]``, both at the fast corner. Flat
+       timing of mode ``func`` gives +6.9 ps at the fast corner, from ``scan_in[5]`` into tile r1_l0
+       (release run, sign-off of both levels and ``afs_top-flat-timing``). The layout flow puts 32
+       buffers ahead of the scan inputs of the lane-0 tiles after the clock tree, and 5 of them are
+       left after the repair at global routing. A chip that drives the inputs later than the
+       budgets' minimum of 0 ps gains margin.
    * - slew
      - The constraints of both levels hold every pin to 150 ps, and sign-off's electrical check holds
-       the same limit at every corner and mode. The worst slew is 120.9 ps in the top and 95.9 ps in
-       the tile, both at SS (record run, sign-off of both levels). Release 1.0 set no such limit, and
+       the same limit at every corner and mode. The worst slew is 119.9 ps in the top and 114.7 ps in
+       the tile, both at SS (release run, sign-off of both levels). Release 1.0 set no such limit, and
        its top reached 312.7 ps against the library's 320 ps (release run of release 1.0, sign-off
        of ``afs_top``).
    * - static drop
-     - The top's ``VDD`` drop leaves 0.33% of the supply below its 2.0% share, and rests on the bump
-       array of section Power (record run, sign-off of ``afs_top``).
+     - The top's ``VDD`` drop is @IR_TOP_VDD@ of the supply against its 2.0% share, and rests on the
+       bump array of section Power (release run, sign-off of ``afs_top``).
+   * - tile area and power
+     - The routed tile holds its cells on 59.7% of its core, 0.3 points inside the 54 to 60% that
+       the floorplan check accepts, and draws 3.694 mW on the workload against its goal of 3.7 mW,
+       0.006 mW to spare (release run, sign-off of ``afs_tile``). Both were reached by placing for
+       routability and repairing setup after the tree only where the tree broke it (run record Tile
+       utilization with the clock gates).
    * - port registers off the mean arrival
      - The port budgets count from the mean ``clk`` arrival, and the port registers spread around it.
-       At SS the pixel input registers are clocked from 12.6 ps before to 1.7 ps after the mean, and
-       the readout's ``stat_data`` registers from 8.8 to 11.4 ps after it (record run,
+       At SS the pixel input registers are clocked from 11.0 ps before to 6.1 ps after the mean, and
+       the readout's ``stat_data`` registers from 2.5 ps before to 4.1 ps after it (release run,
        ``make check-clocks``, pin report of the top). The sign-off command's port skew check found
-       ``u_readout.stat_valid`` furthest from the mean, 23.1 ps after it against a bar of 45.5 ps
-       (record run, sign-off of ``afs_top``).
+       ``u_readout.unopened_q`` furthest from the mean, 16.4 ps after it against a bar of 45.5 ps
+       (release run, sign-off of ``afs_top``).
    * - SRAM figures
      - Every figure through an SRAM rests on its typical-only view, derated (section SRAMs).
    * - tile views
      - The tile's timing views hold nominal check arcs, so the top's timing by the views leaves out
        the tile's own variation at the tile inputs. Flat timing with the tile netlists covers it,
-       and failed in the record run (item flat timing).
+       and passes in the release run (item flat timing).
    * - mutants of the tile
-     - The tile's mutant check passes with little room. Run alone with the twelve runs of the
-       testbench that commit 2175275 gives the tile's sign-off, it caught 26 of 30 mutants, the
-       fewest that meet its bar of 85%, and 15 of 20 control-logic mutants, one more than its bar of
-       70% needs. Each of the four other and five control-logic survivors changes only the
-       enable of the history gate (through ``beat_valid_q``, ``band_wake``, ``band_enable_delayed``
-       or ``history_count``) or of the lane-sum gate (``lane_enable``), or holds the tile's reset
-       capture ``rst_q`` at 0. The record run's tile sign-off, with the workload run alone, caught
-       24 of 30 and 12 of 20 and failed.
+     - The tile's mutant check passes with little room. With the twelve runs of the testbench it
+       caught 26 of 30 mutants, the fewest that meet its bar of 85%, and 15 of 20 control-logic
+       mutants, one more than its bar of 70% needs (release run, sign-off of ``afs_tile``). Each of
+       the four other and five control-logic survivors changes only the enable of the history gate
+       (through ``beat_valid_q``, ``band_wake``, ``band_enable_delayed`` or ``history_count``) or of
+       the lane-sum gate (``lane_enable``), or holds the tile's reset capture ``rst_q`` at 0.
    * - gate enable shares
      - The top's clock gates were chosen by the share of cycles in which each enable is high on the
        workload. These shares come from one simulation with a probe that is not in the repository,
        and no make target repeats them (run record Release 1.1 power).
-   * - hand-off views
-     - The record run did not run ``make handoff``, so the view check of section Timing views and the
-       clock tree paths of the top's views have no figure for release 1.1 here.
    * - design rule check
-     - The drc deck ran on 188 of the top's 940 windows and on 36 of the tile's 40, the sign-off
-       command's sample (record run). Draws of other windows were run on the top's layout of
-       release 1.0 only (run record make signoff on a clean checkout). Windows that no draw took were
-       not checked.
+     - The drc deck ran on @DRC_TOP_SAMPLED@ of the top's @DRC_TOP_WINDOWS@ windows and on 36 of
+       the tile's 40, the sign-off command's sample (release run). Draws of other windows were run
+       on the top's layout of release 1.0 only (run record make signoff on a clean checkout).
+       Windows that no draw took were not checked.
    * - crosstalk
      - No step checks crosstalk. The layout tool's buffering against it is switched off at the top
        (run record Cells added to afs_top by placement, clock tree and repair). The 150 ps transition
        limit leaves room for it, but no step estimates how much it takes.
    * - power
      - The workload power comes from an activity run without cell delays, so glitch power is left
-       out (record run, sign-off of ``afs_top``, power check).
+       out (release run, sign-off of both levels, power check).
    * - views not written
      - Timing views in mode ``shift``, a SPEF for each corner and the SRAM layout (section Views).
