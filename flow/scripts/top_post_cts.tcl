@@ -132,7 +132,8 @@ repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_
 # hold at the chains' entries into the tiles
 # The tile's views hold nominal check arcs, and flat timing found the scan inputs that enter the
 # lane-0 tiles from the ports 6.3 ps short of hold at the fast corner, where the views left 10.9 ps.
-# Each of those tile pins gets two more buffers, about 24 ps at the fast corner.
+# Each of those tile pins gets two more buffers, about 24 ps at the fast corner. The repair after
+# global route takes out those that the views find surplus, and flat timing judges what stays.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set added 0
 foreach inst [$block getInsts] {

@@ -56,5 +56,64 @@ if {$corner eq "slow"} {
       }
     }
     write_abstract_lef $::env(VIEW_DIR)/$level.lef
+
+    # The tile's own wire that continues a pin on its track is written as an obstruction, and its
+    # end stood within the end-of-line keep-out of the top's wire on the clock pin (32 markers of
+    # the router's checker at the top, none in the router). Such a wire belongs to the pin's net,
+    # so it joins the pin.
+    set file [open $::env(VIEW_DIR)/$level.lef]
+    set lines [split [read $file] "\n"]
+    close $file
+    set pins {}
+    set pin ""
+    set layer ""
+    set section ""
+    foreach line $lines {
+      if {[regexp {^\s*PIN (\S+)} $line -> name]} { set pin $name; set section pin }
+      if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
+      if {[regexp {^\s*LAYER (\S+)} $line -> name]} { set layer $name }
+      if {$section eq "pin" && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x1 y1 x2 y2]} {
+        lappend pins [list $pin $layer $x1 $y1 $x2 $y2]
+      }
+    }
+    set joined {}
+    set kept {}
+    set section ""
+    set layer ""
+    foreach line $lines {
+      if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
+      if {[regexp {^\s*LAYER (\S+)} $line -> name]} { set layer $name }
+      if {$section eq "obs" && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x1 y1 x2 y2]} {
+        set owner ""
+        foreach shape $pins {
+          lassign $shape name pin_layer px1 py1 px2 py2
+          if {$pin_layer ne $layer} continue
+          if {$x1 == $px1 && $x2 == $px2 && $y1 <= $py2 && $y2 >= $py1} { set owner $name }
+          if {$y1 == $py1 && $y2 == $py2 && $x1 <= $px2 && $x2 >= $px1} { set owner $name }
+        }
+        if {$owner ne ""} {
+          dict lappend joined $owner [list $layer $x1 $y1 $x2 $y2]
+          continue
+        }
+      }
+      lappend kept $line
+    }
+    set out {}
+    set pin ""
+    foreach line $kept {
+      if {[regexp {^\s*PIN (\S+)} $line -> name]} { set pin $name }
+      if {[regexp {^\s*END\s*$} $line] && $pin ne "" && [dict exists $joined $pin]} {
+        foreach shape [dict get $joined $pin] {
+          lassign $shape layer x1 y1 x2 y2
+          lappend out "      LAYER $layer ;" "        RECT  $x1 $y1 $x2 $y2 ;"
+        }
+        dict unset joined $pin
+      }
+      lappend out $line
+    }
+    set file [open $::env(VIEW_DIR)/$level.lef w]
+    puts -nonewline $file [join $out "\n"]
+    close $file
+    puts "abstract: obstructions on pin tracks joined to their pins"
   }
 }
