@@ -206,3 +206,67 @@ that stock blocks show, and area is the placed cell area without fill and taps.
      - 0
      - 0
      - 3,919
+   * - ``afs_tile`` with clock gates, gates at the heads of their columns (``build/signoff/afs_tile.try1``)
+     - routed; slack, clocks and power judged; 3.54 mW
+     - +28.7
+     - 0
+     - +8.6
+     - -
+     - -
+     - -
+   * - ``afs_top`` on the gated tile's views, top not gated (``afs_top.try1``)
+     - routed; slack, clocks, power judged; flat hold -2.5 ps with the lane-0 tiles clocked about 120 ps early
+     - +16.7
+     - 0
+     - +10.5
+     - -
+     - -
+     - -
+   * - ``afs_top``, tile clock branches evened after the tree (``afs_top.try2``)
+     - routed; slack and clocks judged; flat +27.5 ps setup, +8.6 ps hold
+     - +27.5
+     - 0
+     - +9.8
+     - -
+     - -
+     - -
+   * - ``afs_tile`` with the 150 ps transition limit (record run of 2d5b872)
+     - routed, GDS, whole sign-off; mutants 24 of 30 and 12 of 20 with the workload run alone
+     - +20.8
+     - 0
+     - +8.4
+     - -
+     - 0
+     - 1,695
+   * - ``afs_top`` gated, with the 150 ps limit (``afs_top.try3``)
+     - routed; electrical check fails, 15 pins over 150 ps
+     - +3.7
+     - 0
+     - +9.5
+     - -
+     - -
+     - -
+   * - ``afs_top``, repair margins of 20% and +15 ps (``afs_top.try4``)
+     - routed; electrical check fails, 45 pins over 150 ps in the scan enable tree; 85.6 mW
+     - +28.6
+     - 0
+     - +10.3
+     - -
+     - -
+     - -
+   * - ``afs_top``, test enable trees repaired after the hold trim (``afs_top.try6``, record run of 2d5b872)
+     - routed, GDS, whole sign-off but levels; flat timing misses setup by 17.4 ps against the flat mean
+     - +30.1
+     - 0
+     - +10.6
+     - -
+     - 0
+     - 4,472
+   * - ``afs_top``, two buffers ahead of each scan input of the lane-0 tiles (``afs_top.try7``)
+     - routed; slack, electrical, clocks, recorded figures; flat +20.7 ps setup, +8.4 ps hold
+     - +37.4
+     - 0
+     - +10.8
+     - 1
+     - -
+     - 4,666

@@ -1,0 +1,260 @@
+Data transition limit
+=====================
+
+Release 1.0 set no data transition limit in either level's constraints, so repair held slews only to
+the library's 320 ps. The worst slew of the routed top was 312.7 ps, and the top's crosstalk
+buffering is off while no step estimates crosstalk. Both levels' constraints now set
+``set_max_transition 150 [current_design]``, and both sign-off configurations hold it as
+``max_slew_ns = 0.15``.
+
+The value is a sixth of the 909 ps period. At the slow corner the cell tables are indexed at input
+transitions of 5, 10, 20, 40, 80, 160 and 320 ps, so 150 ps keeps every lookup below the coarse last
+step and leaves about half the library's range for crosstalk. The limit is set on the design, not per
+clock: with ``-data_path [all_clocks]`` synthesis and OpenROAD's own repair ignored it, and the clock
+tree, held to 60 ps at the typical corner by sign-off, lies far inside 150 ps anyway.
+
+Release 1.0 against the new limit
+---------------------------------
+
+The routed layouts of release 1.0 (release run of b4e3a4e) were timed in OpenSTA with the new
+constraints and sign-off's parasitics at the slow corner. Sign-off's electrical check on the same
+layouts counted the same pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - Data nets over
+     - Pins over
+     - Worst
+   * - ``afs_tile``
+     - 38
+     - 147
+     - 181.2 ps, an INVxp33 output
+   * - ``afs_top``
+     - 507
+     - 3,586
+     - 312.7 ps in the ``scan_en`` tree
+
+Of the top's nets, 159 belonged to the ``scan_en`` tree, 2 to the ``test_mode`` tree, 204 ended at tile
+inputs and 142 were other logic.
+
+Repair to the limit
+-------------------
+
+The tile met the limit at its first layout. The top did not, in three steps of trial layouts, each
+judged with ``signoff run --only slack,clocks,electrical``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Top flow
+     - Pins over at SS
+     - Setup (ps)
+     - Worst pin
+   * - limit in the constraints only
+     - 15
+     - +3.7
+     - 189.9 ps, ``scan_en`` tree
+   * - repair aims 20% inside the limit, setup repair aims at +15 ps
+     - 45
+     - +28.6
+     - 250.7 ps, ``scan_en`` tree
+   * - design repair once more after the hold trim, with the case analysis on ``scan_en`` and
+       ``test_mode`` lifted
+     - 0
+     - +30.1
+     - 120.9 ps
+
+Case analysis holds ``scan_en`` and ``test_mode`` in both modes, so the flow's estimates gave their trees
+no wire and repair never saw them, while sign-off still holds every pin to the limit. In the second
+layout one inverter of the ``scan_en`` tree drove 78 um at 250 ps. With the case analysis lifted for
+the last design repair, 47 violations were found and mended, and sign-off's electrical check passed at
+every corner and mode.
+
+On the final layouts the worst slew is 122.9 ps in the top and 114.7 ps in the tile, both at SS
+(sign-off's electrical check).
+
+Coupling on the channel nets
+----------------------------
+
+A channel net is a signal net of the top that reaches a tile pin, clock and supply nets aside.
+``make coupling-ratio`` takes the ten longest by routed length from the top's final DEF, and divides the
+coupling capacitance of each by its wire capacitance in sign-off's slow-corner parasitics (pin
+capacitance left out). This is a record, not a check.
+
+Release 1.0 (release run of b4e3a4e), 2,626 channel nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 14 14 14 12
+
+   * - Net
+     - Length (um)
+     - Tiles
+     - Ground (fF)
+     - Coupling (fF)
+     - Total (fF)
+     - Ratio
+   * - ``_06602_``
+     - 132.3
+     - 2
+     - 7.74
+     - 17.35
+     - 25.09
+     - 0.69
+   * - ``net12091``
+     - 129.5
+     - 4
+     - 7.78
+     - 13.84
+     - 21.62
+     - 0.64
+   * - ``net12303``
+     - 129.0
+     - 4
+     - 7.09
+     - 20.63
+     - 27.72
+     - 0.74
+   * - ``net12346``
+     - 128.5
+     - 4
+     - 6.97
+     - 18.96
+     - 25.93
+     - 0.73
+   * - ``net12311``
+     - 127.1
+     - 4
+     - 8.51
+     - 16.65
+     - 25.16
+     - 0.66
+   * - ``net12093``
+     - 126.9
+     - 4
+     - 8.32
+     - 13.77
+     - 22.09
+     - 0.62
+   * - ``net12307``
+     - 125.3
+     - 2
+     - 10.63
+     - 9.09
+     - 19.72
+     - 0.46
+   * - ``net12348``
+     - 124.2
+     - 4
+     - 6.24
+     - 21.38
+     - 27.62
+     - 0.77
+   * - ``net12089``
+     - 123.9
+     - 4
+     - 6.52
+     - 16.67
+     - 23.20
+     - 0.72
+   * - ``net12101``
+     - 123.7
+     - 4
+     - 8.42
+     - 13.90
+     - 22.32
+     - 0.62
+
+All ten were beat broadcast nets. Release 1.1 (the final layout, as built in the working copy from
+the commits that the release run judged; ``make coupling-ratio`` on the top's ``--record`` run), 2,874
+channel nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 14 14 14 12
+
+   * - Net
+     - Length (um)
+     - Tiles
+     - Ground (fF)
+     - Coupling (fF)
+     - Total (fF)
+     - Ratio
+   * - ``net28550``
+     - 87.5
+     - 2
+     - 4.77
+     - 11.56
+     - 16.33
+     - 0.71
+   * - ``net28548``
+     - 87.3
+     - 2
+     - 5.72
+     - 9.08
+     - 14.80
+     - 0.61
+   * - ``_06704_``
+     - 86.6
+     - 2
+     - 5.06
+     - 15.20
+     - 20.26
+     - 0.75
+   * - ``net28536``
+     - 85.0
+     - 2
+     - 6.20
+     - 7.99
+     - 14.18
+     - 0.56
+   * - ``net28675``
+     - 81.2
+     - 2
+     - 4.92
+     - 14.59
+     - 19.51
+     - 0.75
+   * - ``_05908_``
+     - 77.5
+     - 1
+     - 5.36
+     - 7.51
+     - 12.86
+     - 0.58
+   * - ``net29014``
+     - 77.0
+     - 1
+     - 7.72
+     - 4.56
+     - 12.28
+     - 0.37
+   * - ``net33232``
+     - 76.9
+     - 2
+     - 6.42
+     - 7.94
+     - 14.36
+     - 0.55
+   * - ``net28533``
+     - 76.8
+     - 1
+     - 4.36
+     - 9.19
+     - 13.54
+     - 0.68
+   * - ``_06052_``
+     - 76.3
+     - 1
+     - 5.18
+     - 4.63
+     - 9.81
+     - 0.47
+
+Repair to the limit broke the long broadcast nets with buffers, so the longest channel net is now
+88 um. Coupling is still half to three quarters of the wire capacitance on most of them. No step
+estimates the delay or noise that it adds, which stays open.
