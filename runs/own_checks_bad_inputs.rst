@@ -413,3 +413,42 @@ failed with its message and the clean copy passed (3 min 59 s and 2 min 15 s at 
 ``-j 4``). The sign-off bench of the stage fault and of the coring fault was also run alone in the
 patched copies with ``--only design,bench`` (1 min 14 s each). The whole fault check of the
 configuration, with the four older faults, was not run.
+
+The whole fault check, with all nine entries, passed in the sign-off run of the top of 2d5b872
+(``faults 9 of 9``).
+
+Power split and flat timing
+---------------------------
+
+``scripts/power_groups.py`` (``make power-groups``) was run on the routed tile of 2d5b872 and its
+sign-off power report, and on three bad inputs made from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 10 16
+
+   * - Bad input
+     - Printed
+     - Exit
+     - Good run
+   * - power report cut in the middle of a line, and a row of four fields added
+     - ``power groups: bad/instances.tsv:5874: 4 fields, expected 6``
+     - 1
+     - kinds and groups of the tile, 3.602 mW, clock tree 0.718 mW as the sign-off report's clock
+       power
+   * - netlist without the lines of one register
+     - ``power groups: 1 instances with power are not in the netlist, such as
+       u_fir.hist_pixels[5]$_DFF_P_``
+     - 1
+     -
+   * - power report that does not exist
+     - ``power groups: [Errno 2] No such file or directory``
+     - 1
+     -
+
+Flat timing failed twice on real layouts of release 1.1 before they were mended (the table of runs
+gives each layout): on the record run of
+2d5b872, ``flat timing of mode func misses setup at slow`` (``stat_ready`` to ``stat_data[11]``,
+-17.4 ps, with the port budgets counted from the flat mean), and on the next layout, with the budgets
+counted from sign-off's reference register, ``flat timing of mode func misses hold at fast``
+(``scan_in[1]`` into tile r0_l0, -6.3 ps).
