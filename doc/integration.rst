@@ -88,8 +88,11 @@ cycle) in sign-off.
 wrapper, with the committed constraints of mode ``func`` and each budget moved from the reference
 register to the clock port, and compares each port group's worst setup and hold slack with those of
 the routed top at the slow and fast corners. The largest difference must stay within 5 ps. In the
-release run it was @VIEW_CHECK_MAX_PS@ ps (@VIEW_CHECK_WORST_GROUP@), and the routed top's figures
-in the check agreed with the sign-off command's within @VIEW_CHECK_SIGNOFF_PS@ ps wherever its
+release run it was 9.0 ps on the input hold of ``reg_req`` at SS, so the check failed. The views give
+less hold slack than the routed top on ``reg_req`` (9.0 ps), ``pd_valid`` (6.8 ps) and ``reg_addr``
+(5.2 ps), so they are pessimistic there, and the failure stays open. ``make handoff`` did not stop on
+it, because the recipe pipes the check's output through ``tail``. The routed top's figures in the
+check agreed with the sign-off command's within 4.1 ps wherever its
 timing table names the port group (run record Release 1.1). In the release run of release 1.0 the
 largest difference was 4.3 ps (run record Release 1.0). The check's report is
 ``afs_top_view_check.txt`` in the views.
@@ -251,8 +254,8 @@ Clock insertion
 The port delays of section Port timing count from the mean arrival of their clock at the block's
 registers. The chip's clock tree must therefore drive each clock port ahead of the chip's own
 registers by that mean, the insertion delay of the block. For ``clk`` that is the mean of the top's
-own registers (``afs_top`` rows below, 504.9 ps at SS), and for ``reg_clk`` the mean of its 85
-registers (76.7 ps at SS). The chip's registers that talk to the block's ports are then clocked
+own registers (``afs_top`` rows below, 516.9 ps at SS), and for ``reg_clk`` the mean of its 85
+registers (77.7 ps at SS). The chip's registers that talk to the block's ports are then clocked
 with the block's port registers, and the skews below lie inside the port budgets. A chip tree
 built to the timing views needs no figure from the table, because each view gives the insertion
 as its clock pins' minimum and maximum clock tree path, derated early and late and measured from the
@@ -307,190 +310,190 @@ budgets. The skew is the latest arrival less the earliest.
      - 4,893 registers
      - SS
      - ``func``, ``shift``
-     - 487.6 ps
-     - 504.9 ps
-     - 541.0 ps
-     - 53.5 ps
+     - 503.7 ps
+     - 516.9 ps
+     - 534.6 ps
+     - 30.9 ps
    * - ``afs_top``
      - ``clk``
      - 16 tile clock pins
      - SS
      - ``func``, ``shift``
-     - 261.3 ps
-     - 269.9 ps
-     - 282.1 ps
-     - 20.9 ps
+     - 279.9 ps
+     - 286.7 ps
+     - 294.3 ps
+     - 14.4 ps
    * - ``afs_top``
      - ``clk``
      - 4 SRAM clock pins
      - SS
      - ``func``, ``shift``
-     - 558.3 ps
-     - 568.2 ps
-     - 578.2 ps
-     - 19.9 ps
+     - 422.0 ps
+     - 489.3 ps
+     - 557.1 ps
+     - 135.1 ps
    * - ``afs_top``
      - ``reg_clk``
      - 85 registers
      - SS
      - ``func``, ``shift``
-     - 76.0 ps
-     - 76.7 ps
-     - 77.5 ps
-     - 1.5 ps
+     - 76.4 ps
+     - 77.7 ps
+     - 78.6 ps
+     - 2.2 ps
    * - ``afs_top``
      - ``clk``
      - 4,893 registers
      - TT
      - ``func``, ``shift``
-     - 344.1 ps
-     - 361.2 ps
-     - 383.7 ps
-     - 39.6 ps
+     - 351.0 ps
+     - 369.7 ps
+     - 384.7 ps
+     - 33.7 ps
    * - ``afs_top``
      - ``clk``
      - 16 tile clock pins
      - TT
      - ``func``, ``shift``
-     - 187.5 ps
-     - 195.7 ps
-     - 203.6 ps
-     - 16.0 ps
+     - 200.2 ps
+     - 208.4 ps
+     - 218.1 ps
+     - 17.9 ps
    * - ``afs_top``
      - ``clk``
      - 4 SRAM clock pins
      - TT
      - ``func``, ``shift``
-     - 397.2 ps
-     - 402.7 ps
-     - 408.4 ps
-     - 11.2 ps
+     - 307.2 ps
+     - 353.5 ps
+     - 400.2 ps
+     - 93.0 ps
    * - ``afs_top``
      - ``reg_clk``
      - 85 registers
      - TT
      - ``func``, ``shift``
-     - 53.7 ps
-     - 54.7 ps
-     - 55.4 ps
-     - 1.7 ps
+     - 54.4 ps
+     - 55.8 ps
+     - 56.7 ps
+     - 2.3 ps
    * - ``afs_top``
      - ``clk``
      - 4,893 registers
      - FF
      - ``func``, ``shift``
-     - 261.5 ps
-     - 278.7 ps
-     - 293.4 ps
-     - 31.9 ps
-   * - ``afs_top``
-     - ``clk``
-     - 16 tile clock pins
-     - FF
-     - ``func``, ``shift``
-     - 144.4 ps
-     - 152.3 ps
-     - 162.7 ps
-     - 18.2 ps
-   * - ``afs_top``
-     - ``clk``
-     - 4 SRAM clock pins
-     - FF
-     - ``func``, ``shift``
-     - 304.1 ps
-     - 307.4 ps
-     - 311.0 ps
-     - 6.8 ps
-   * - ``afs_top``
-     - ``reg_clk``
-     - 85 registers
-     - FF
-     - ``func``, ``shift``
-     - 41.1 ps
-     - 42.3 ps
-     - 43.1 ps
-     - 1.9 ps
-   * - flat
-     - ``clk``
-     - 33,837 registers
-     - SS
-     - ``func``, ``shift``
-     - 487.6 ps
-     - 511.0 ps
-     - 541.0 ps
-     - 53.5 ps
-   * - flat
-     - ``clk``
-     - 4 SRAM clock pins
-     - SS
-     - ``func``, ``shift``
-     - 558.3 ps
-     - 568.2 ps
-     - 578.2 ps
-     - 19.9 ps
-   * - flat
-     - ``reg_clk``
-     - 85 registers
-     - SS
-     - ``func``, ``shift``
-     - 76.0 ps
-     - 76.7 ps
-     - 77.5 ps
-     - 1.5 ps
-   * - flat
-     - ``clk``
-     - 33,837 registers
-     - TT
-     - ``func``, ``shift``
-     - 344.1 ps
-     - 363.9 ps
-     - 383.7 ps
-     - 39.6 ps
-   * - flat
-     - ``clk``
-     - 4 SRAM clock pins
-     - TT
-     - ``func``, ``shift``
-     - 397.2 ps
-     - 402.7 ps
-     - 408.4 ps
-     - 11.2 ps
-   * - flat
-     - ``reg_clk``
-     - 85 registers
-     - TT
-     - ``func``, ``shift``
-     - 53.7 ps
-     - 54.7 ps
-     - 55.4 ps
-     - 1.7 ps
-   * - flat
-     - ``clk``
-     - 33,837 registers
-     - FF
-     - ``func``, ``shift``
-     - 261.5 ps
-     - 279.4 ps
-     - 296.7 ps
+     - 265.4 ps
+     - 286.1 ps
+     - 300.6 ps
      - 35.2 ps
+   * - ``afs_top``
+     - ``clk``
+     - 16 tile clock pins
+     - FF
+     - ``func``, ``shift``
+     - 154.8 ps
+     - 163.6 ps
+     - 174.1 ps
+     - 19.3 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4 SRAM clock pins
+     - FF
+     - ``func``, ``shift``
+     - 241.6 ps
+     - 276.0 ps
+     - 310.9 ps
+     - 69.3 ps
+   * - ``afs_top``
+     - ``reg_clk``
+     - 85 registers
+     - FF
+     - ``func``, ``shift``
+     - 41.9 ps
+     - 43.4 ps
+     - 44.4 ps
+     - 2.5 ps
+   * - flat
+     - ``clk``
+     - 33,837 registers
+     - SS
+     - ``func``, ``shift``
+     - 503.7 ps
+     - 528.0 ps
+     - 545.5 ps
+     - 41.8 ps
+   * - flat
+     - ``clk``
+     - 4 SRAM clock pins
+     - SS
+     - ``func``, ``shift``
+     - 422.0 ps
+     - 489.3 ps
+     - 557.1 ps
+     - 135.1 ps
+   * - flat
+     - ``reg_clk``
+     - 85 registers
+     - SS
+     - ``func``, ``shift``
+     - 76.4 ps
+     - 77.7 ps
+     - 78.6 ps
+     - 2.2 ps
+   * - flat
+     - ``clk``
+     - 33,837 registers
+     - TT
+     - ``func``, ``shift``
+     - 351.0 ps
+     - 376.4 ps
+     - 394.5 ps
+     - 43.5 ps
+   * - flat
+     - ``clk``
+     - 4 SRAM clock pins
+     - TT
+     - ``func``, ``shift``
+     - 307.2 ps
+     - 353.5 ps
+     - 400.2 ps
+     - 93.0 ps
+   * - flat
+     - ``reg_clk``
+     - 85 registers
+     - TT
+     - ``func``, ``shift``
+     - 54.4 ps
+     - 55.8 ps
+     - 56.7 ps
+     - 2.3 ps
+   * - flat
+     - ``clk``
+     - 33,837 registers
+     - FF
+     - ``func``, ``shift``
+     - 265.4 ps
+     - 290.4 ps
+     - 308.4 ps
+     - 43.0 ps
    * - flat
      - ``clk``
      - 4 SRAM clock pins
      - FF
      - ``func``, ``shift``
-     - 304.1 ps
-     - 307.4 ps
-     - 311.0 ps
-     - 6.8 ps
+     - 241.6 ps
+     - 276.0 ps
+     - 310.9 ps
+     - 69.3 ps
    * - flat
      - ``reg_clk``
      - 85 registers
      - FF
      - ``func``, ``shift``
-     - 41.1 ps
-     - 42.3 ps
-     - 43.1 ps
-     - 1.9 ps
+     - 41.9 ps
+     - 43.4 ps
+     - 44.4 ps
+     - 2.5 ps
 
 ``afs_tile`` is the tile alone, and ``afs_top`` is the top with each tile as its Liberty view, whose
 clock pin counts as a macro pin. The flat level is the top with its sixteen tiles as routed
@@ -498,29 +501,27 @@ netlists, each with its own parasitics, so its ``clk`` registers include the 28,
 SRAM and ``reg_clk`` figures equal those of ``afs_top``. Release 1.1 adds clock gates to the trees
 of both levels (Merula-AFS specification, section Clock gating). Against the release run of release
 1.0 (run record Release 1.0), the tile's insertion at SS rises from 182.4 to 249.5 ps and its skew
-from 9.2 to 16.9 ps, and the mean of the top's own registers from 425.7 to 504.9 ps.
+from 9.2 to 16.9 ps, and the mean of the top's own registers from 425.7 to 516.9 ps.
 
-The top's tree reaches the tile clock pins about 235 ps ahead of its own registers at SS (269.9
-against 504.9 ps), a little less than the tile's own insertion delay (249.5 ps). In the flat level
-the tile flops are clocked at a mean of 512.0 ps at SS, 7.1 ps after the top's own registers, so
-they move the flat mean 6.1 ps later than the top's. The tree builder leaves the tiles of lane 0,
-next to the clock port, on a shorter branch. After the tree the layout flow therefore puts buffers
-ahead of each tile branch that arrives more than 25 ps before the latest one, one at a time until
-none does. It added six in the release run, and the routed tile clock pins span 20.9 ps at SS. Each
-SRAM clock pin is driven by a buffer of its own beside a leaf buffer of the tree, SRAMs 0 and 1
-beside one leaf and SRAMs 2 and 3 beside another. At SS SRAMs 0 and 1 are clocked at 562.0 and
-558.3 ps, and SRAMs 2 and 3 at 574.3 and 578.2 ps, all after the mean of the top's own registers.
-The port budgets count from that mean.
+The top's tree reaches the tile clock pins about 230 ps ahead of its own registers at SS (286.7
+against 516.9 ps), a little less than the tile's own insertion delay (249.5 ps). In the flat level
+the tile flops are clocked at a mean of 529.9 ps at SS, 13 ps after the top's own registers, so they
+move the flat mean 11.1 ps later than the top's. The tree builder leaves the tiles of lane 0, next
+to the clock port, on a shorter branch. After the tree the layout flow therefore puts buffers ahead
+of each tile branch that arrives more than 25 ps before the latest one, one at a time until none
+does. It added six in the release run, and the routed tile clock pins span 14.4 ps at SS. Each SRAM
+clock pin is driven by a buffer of its own beside a leaf buffer of the tree. At SS SRAMs 0 and 1 are
+clocked at 425.4 and 422.0 ps, before the mean of the top's own registers, and SRAMs 2 and 3 at
+552.8 and 557.1 ps, after it. The port budgets count from that mean.
 
-In the flat level the earliest ``clk`` register is the top's ``u_config_loader.cfg_data[10]`` at
-every corner. The latest is the top's ``u_record_b2.memory_write`` at SS and ``u_record_b3.add_q``
-at TT, and ``u_fir.hist_pixels[84]`` of tile ``u_tile_r0_l3`` at FF. In the top alone the earliest
-is ``u_config_loader.cfg_data[10]`` at every corner, and the latest is ``u_record_b2.memory_write``
-at SS and ``u_record_b3.add_q`` at TT and FF. In the tile alone the earliest is
-``u_flags.span_first_delay[5]`` at SS and ``u_fir.gen_coef[2].product_sum[7]`` at TT and FF, and the
-latest is ``u_fir.hist_pixels[84]`` at every corner. The ``reg_clk`` registers span from
-``u_reg_bridge.request_wdata_q[17]`` to ``u_reg_bridge.reg_rdata[9]`` at SS and TT, and to
-``u_reg_bridge.reg_rdata[13]`` at FF.
+In the flat level the earliest ``clk`` register is the top's ``u_broadcast.tile_cfg_data[27]`` at
+every corner, and the latest ``u_fir.hist_pixels[84]`` of tile ``u_tile_r3_l3``. In the top alone the
+earliest is ``u_broadcast.tile_cfg_data[27]`` at every corner, and the latest is
+``u_record_b3.add_q`` at SS and TT and ``u_record_b0.memory_write_data[45]`` at FF. In the tile alone
+the earliest is ``u_flags.span_first_delay[5]`` at SS and ``u_fir.gen_coef[2].product_sum[7]`` at TT
+and FF, and the latest is ``u_fir.hist_pixels[84]`` at every corner. The ``reg_clk`` registers span
+from ``u_reg_bridge.reg_rdata[24]`` to ``u_reg_bridge.request_wdata_q[16]`` at SS and to
+``u_reg_bridge.reg_rdata[2]`` at TT and FF.
 
 Modes ``func`` and ``shift`` give the same arrival at every pin, because they differ only in case
 analysis and clock periods. Both modes define both clocks, and neither ``scan_en`` nor ``test_mode``
@@ -531,7 +532,7 @@ The figures come from ``make check-clocks`` on the layouts of the release run. I
 level's routed netlist (``6_final.v``) and the parasitics that the sign-off command extracted from it
 in OpenSTA, one corner and mode a session, with the libraries of the flow's corners and the tile
 views of that run. The two modes gave identical figures at every level. The top's mean ``clk`` and
-``reg_clk`` arrivals at SS equal those of the sign-off report (504.9 and 76.7 ps).
+``reg_clk`` arrivals at SS equal those of the sign-off report (516.9 and 77.7 ps).
 
 Scan
 ----
@@ -610,8 +611,8 @@ the two levels, whose drops add. The drops below are those of the release run.
    * - ``afs_top``
      - 2.0%
      - the SoC's bumps, down to the tile supply pins and the top's own cells
-     - @IR_TOP_VDD@
-     - @IR_TOP_VSS@
+     - 1.67%
+     - 1.47%
 
 The analysis of the top assumes a regular bump array over the block, each rail's bumps 50 um apart in
 x and y: ``VDD`` at x = 18.7 + 50i, y = 25 + 50j and ``VSS`` at x = 30.7 + 50i, y = 50 + 50j (um, from
@@ -699,7 +700,7 @@ release 1.0 is recorded in the run record Release 1.0.
        its top reached 312.7 ps against the library's 320 ps (release run of release 1.0, sign-off
        of ``afs_top``).
    * - static drop
-     - The top's ``VDD`` drop is @IR_TOP_VDD@ of the supply against its 2.0% share, and rests on the
+     - The top's ``VDD`` drop is 1.67% of the supply against its 2.0% share, and rests on the
        bump array of section Power (release run, sign-off of ``afs_top``).
    * - tile area and power
      - The routed tile holds its cells on 59.7% of its core, 0.3 points inside the 54 to 60% that
@@ -732,7 +733,7 @@ release 1.0 is recorded in the run record Release 1.0.
        workload. These shares come from one simulation with a probe that is not in the repository,
        and no make target repeats them (run record Release 1.1 power).
    * - design rule check
-     - The drc deck ran on @DRC_TOP_SAMPLED@ of the top's @DRC_TOP_WINDOWS@ windows and on 36 of
+     - The drc deck ran on 188 of the top's 940 windows and on 36 of
        the tile's 40, the sign-off command's sample (release run). Draws of other windows were run
        on the top's layout of release 1.0 only (run record make signoff on a clean checkout).
        Windows that no draw took were not checked.

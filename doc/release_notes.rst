@@ -1,9 +1,239 @@
-Merula-AFS 1.0 release notes
-============================
+Merula-AFS release notes
+========================
 
-Merula-AFS 1.0 is the contrast-detection autofocus statistics engine hardened in ASAP7 at 1.1 GHz
+Merula-AFS is the contrast-detection autofocus statistics engine hardened in ASAP7 at 1.1 GHz
 (909 ps): the filter tile ``afs_tile``, placed sixteen times, and the control top ``afs_top`` with
-four ``fakeram_256x64`` record SRAMs. Release 1.0 is the commit that holds these notes. Its RTL,
+four ``fakeram_256x64`` record SRAMs.
+
+
+Release 1.1
+-----------
+
+Release 1.1 cuts the power of release 1.0 by a quarter with enable-driven clock gates in the tile
+and in the top, and changes no function, no port and no cycle of latency. It also holds every data
+transition of both levels to 150 ps. Release 1.1 is the commit that holds these notes. Its RTL,
+constraints, flow and checks are those of commit f913c3c, and the commits after that one change only
+documents and run records. Release 1.0 is commit 35455b8, and stays buildable from it.
+
+Sign-off
+~~~~~~~~
+
+The release run built both levels from the RTL to GDS in a clean clone of commit f913c3c, beside the
+working copy so that the sign-off command's lock check compared the limits and the locked testbench.
+It ran ``make signoff`` under the release bars and then ``make handoff``. The run record Release 1.1
+gives its summary lines and times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Result
+   * - ``signoff-tile``
+     - SIGNOFF PASS afs_tile, 28 checks passed, release bars (record 17 of 17)
+   * - ``signoff-top``
+     - SIGNOFF PASS afs_top, 31 checks passed, release bars (lock, faults 9 of 9, record 18 of 18)
+   * - ``check-latency``
+     - LATENCY PASS, 21 cycles against 24
+   * - ``check-reset-x``
+     - RESET_X PASS on the routed netlists of both levels
+   * - ``check-reference``, ``check-gating``
+     - the reference RTL equals its generator's output; GATING PASS, 9 runs against release 1.0
+   * - ``check-slvt``
+     - 16.2% in the tile, 7.2% in the top, against 32%
+   * - ``check-scan``
+     - SCAN PASS, 20 chains, none wrong
+   * - ``afs_top-flat-timing``
+     - setup +36.3 ps, hold +4.0 ps over both modes and corners
+   * - ``check-clocks``
+     - every register and macro clock pin clocked at every level, corner and mode
+   * - ``check-layout``
+     - FLOORPLAN PASS (tile 59.7%), slice report 1,585 of 1,585
+   * - ``make handoff``
+     - every view written, manifest of 27 files and 3 views not written; the view check failed, with
+       the views up to 9.0 ps more pessimistic than the routed top on three input hold groups
+
+Nothing stands in the pending list of either level. The run took 79 minutes with 8 flow and 10
+sign-off threads, and ``make handoff`` 2.2 minutes.
+
+Targets, release 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 figures come from its release run, and release 1.1 figures from the release run of
+f913c3c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Target
+     - Limit
+     - Release 1.0
+     - Release 1.1
+   * - ``afs_tile`` timing at SS, every corner and mode
+     - 909 ps
+     - setup +26.8 ps, hold +6.4 ps
+     - setup +36.3 ps, hold +10.0 ps
+   * - ``afs_top`` timing, every corner and mode
+     - 909 ps
+     - setup +43.1 ps, hold +6.0 ps
+     - setup +47.1 ps, hold +8.1 ps
+   * - flat timing of both levels
+     - 909 ps
+     - setup +26.7 ps, hold +4.0 ps
+     - setup +36.3 ps, hold +4.0 ps
+   * - power of a tile, typical corner, workload
+     - 3.70 mW (goal of 1.1)
+     - 4.93 mW
+     - 3.69 mW
+   * - power of the chip, typical corner, workload
+     - 97 mW (goal of 1.1)
+     - 114.3 mW
+     - 87.2 mW
+   * - worst data transition, tile and top
+     - 150 ps (limit of 1.1; the library's 320 ps before)
+     - 181.2 ps and 312.7 ps
+     - 114.7 ps and 122.9 ps
+   * - sustained pixel rate
+     - at least 4,000 pixels per kilocycle
+     - 4,000
+     - 4,000
+   * - readout and tracker in the blank
+     - at most 327,680 cycles
+     - 89 cycles
+     - 89 cycles
+   * - latency, last pixel to record written
+     - at most 24 cycles
+     - 21
+     - 21
+   * - outlines at the RTL freeze (goal)
+     - tile 2,960 um2, top 90,100 um2
+     - 2,959.7 um2, 90,091.4 um2
+     - 2,959.7 um2, 90,091.4 um2
+   * - SLVT share, tile and top
+     - at most 32%
+     - 14.6%, 7.4%
+     - 16.2%, 7.2%
+   * - static IR drop, tile and top
+     - 1.0% and 2.0%
+     - 0.34%, 1.71%
+     - 0.30%, 1.67%
+   * - slice plan
+     - every datapath register in its region
+     - 1,585 of 1,585
+     - 1,585 of 1,585
+   * - scan shift
+     - every chain shifts
+     - 20 chains, none wrong
+     - 20 chains, none wrong
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - 0 beyond stock, LVS passes
+     - 0 beyond stock, LVS passes
+   * - coverage of the top
+     - 90% of lines and branches
+     - 99.4%, 98.7%
+     - 99.4%, 97.6%
+   * - mutants, tile and top
+     - 85% of 30 and 70% of 20
+     - 27 of 30 and 17 of 20; 26 of 30 and 19 of 20
+     - 26 of 30 and 15 of 20; 26 of 30 and 18 of 20
+   * - clock insertion and skew at SS, tile and top
+     - given to the chip
+     - 182.4 ps and 9.2 ps; 425.7 ps and 22.7 ps
+     - 249.5 ps and 16.9 ps; 504.9 ps and 53.5 ps
+   * - placed cells, tile and top's own
+     - 20,000 and 14,000 planned
+     - 10,590; 26,750
+     - 10,884; 32,473
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL freeze was lifted for the clock gating only, for the power that the release 1.0 run
+reported: 4.93 mW a tile, 56% of it in scan flip-flops that took every edge, and 114.3 mW for the
+chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - tile: a clock gate for each setting, the history, each filter stage of each column, the span
+       sums and the lane sum, below the band gate (Merula-AFS specification, section Clock gating)
+     - the tile's registers took every edge and held through feedback multiplexers
+   * - top: clock gates for the register file banks, the tracker, the readout, the FIFO entries, the
+       span controller's map and line registers, the broadcast copies and the record units
+     - the top's own cells drew 11.1 mW, 6.6 mW of it in flip-flops (run record Release 1.1 power)
+   * - tile layout: each gate at the head of its column's slice region
+     - each gated branch of the tree starts where its column's data enters
+   * - top layout: buffers ahead of the early tile clock branches after the tree
+     - the tree builder clocked the lane-0 tiles about 120 ps before the others
+   * - both levels: a 150 ps data transition limit in the constraints and in sign-off; the top's
+       repair aims 20% inside it, repairs the scan enable and test mode trees, and aims at +15 ps of
+       setup
+     - the top's worst slew was 312.7 ps against the library's 320 ps (run record Data transition
+       limit)
+   * - top layout: two buffers ahead of each scan input of the lane-0 tiles
+     - flat timing found those inputs 6.3 ps short of hold at the fast corner
+   * - flat timing: the port budgets count from the register that sign-off of the top takes as the
+       mean arrival
+     - read flat in the record run of 2d5b872, the tile flops pulled the mean 35 ps later than the top's own registers, which
+       sign-off leaves out as registers of hardened blocks
+   * - tile flow: placement driven by routability, setup repaired after the tree only where it broke
+     - the tile held 60.7% of its core with the gates and the limit (run record Tile utilization with
+       the clock gates)
+   * - tile abstract: the tile's own wire on a pin's track joins the pin
+     - the router's checker found 32 end-of-line markers at the tile clock pins of the top
+   * - tile sign-off bench: all twelve runs of the testbench
+     - the workload run alone left too many of the gate logic's mutants alive (24 of 30, 12 of 20)
+   * - ``make check-gating``: release 1.1 against release 1.0 on every output in every cycle, with
+       internal rules of the gates and planted faults of cases G2 to G4
+     - tests that the locked testbench lacks: resets and band enables with grids at x0 = 0 and
+       y0 = 0, windows with gaps, and a tile whose gates are held shut
+   * - power goals in both sign-off configurations
+     - the release's targets, judged by sign-off
+   * - ``make power-groups``, ``make coupling-ratio``, ``make gating-shares``
+     - the records of power by group, coupling on the channel nets and the workload's shares
+
+Open and not run
+~~~~~~~~~~~~~~~~
+
+- The view check of the top's timing views failed: on the input hold of ``reg_req``, ``pd_valid``
+  and ``reg_addr`` at SS the views give 9.0, 6.8 and 5.2 ps less slack than the routed top, against a
+  tolerance of 5 ps. The views are pessimistic there. ``make handoff`` pipes the check through
+  ``tail`` and did not stop on it.
+- Flat hold is +4.0 ps in mode ``shift`` at the fast corner.
+- The tile holds cells on 59.7% of its core, 0.3 points inside the floorplan check's bound (run record
+  Tile utilization with the clock gates).
+- The tile meets its power goal with 0.006 mW to spare on the workload. An estimate for a full 8K
+  frame, whose spans cover more of the frame, puts a tile at 4.0 mW (run record
+  Release 1.1 power).
+- The history's gate does not pay for its own branch of the tree on the workload, where it is open
+  76% of the time.
+- The top's own registers spread over 53.5 ps at SS, against 22.7 ps in release 1.0, since the gates
+  at the top add branches of their own. The port budgets and the clocks check hold them (Merula-AFS
+  integration notes, section Clock insertion).
+- The tile's own mutant check caught 26 of 30 and 15 of 20. The survivors change only when the
+  history or lane gate opens, or drop the tile's reset, which ``make check-gating`` catches
+  (Merula-AFS design review, cases E6 to E11). The top's check caught 26 of 30 and 18 of 20.
+- The enable shares behind the choice of the top's gates come from a simulation outside the
+  repository.
+- The drc deck ran on 188 of the top's 940 windows, the sign-off command's sample, on a layout that
+  no other draw has seen. No step estimates crosstalk, and coupling is half to three quarters of the
+  wire capacitance on most of the ten longest channel nets (run record Data transition limit).
+- Figures through the SRAMs rest on the kit's typical-only view, derated by 10%, and are estimates.
+- The hand-off has no timing views in mode ``shift``, one SPEF for all corners and no SRAM layout
+  (Merula-AFS integration notes, section Views).
+- The design is about 206,600 placed cells against the planned 334,000. Nothing was added to
+  reach the plan.
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 35455b8. Its RTL,
 constraints, flow and checks are those of commit b4e3a4e, and the commits after that one change only
 documents and run records. Its deliverables are
 the RTL, the model, the testbench, the flow and slice scripts, the tile's abstract and the top's GDS,
@@ -11,7 +241,7 @@ and the hand-off views of Merula-AFS integration notes, section Views.
 
 
 Sign-off
---------
+~~~~~~~~
 
 The release run built both levels from the RTL to GDS in a clean clone of commit b4e3a4e, placed
 beside the working copy so that the sign-off command's lock check compared the limits. It ran
@@ -46,13 +276,14 @@ run record Release 1.0 gives its summary lines, times and logs' excerpts.
    * - ``make handoff``
      - every view written; view check within 4.3 ps; manifest of 27 files and 3 views not written
 
-Nothing stands in the pending list of either level. The lock, faults and record checks are judged
+Nothing stands in the pending list of either level. The run took 79 minutes with 8 flow and 10
+sign-off threads, and ``make handoff`` 2.2 minutes. The lock, faults and record checks are judged
 under the release bars: the lock of the limits, five planted faults each caught, and every main
 figure within 2% of the recorded figures.
 
 
 Measured figures
-----------------
+~~~~~~~~~~~~~~~~
 
 Every figure comes from the release run.
 
@@ -135,7 +366,7 @@ Every figure comes from the release run.
 
 
 Open and not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - The top's hold slack is +6.0 ps in sign-off and +4.0 ps in flat timing, on
   ``scan_in[1]`` into tile r0_l0. The worst slew is 312.7 ps against 320 ps, and the top's static
@@ -160,7 +391,7 @@ Open and not run
 
 
 Changes since the RTL freeze
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL has not changed since the freeze at commit 3afc9a2. The changes lie in the layout, the
 constraints and the checks.

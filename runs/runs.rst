@@ -270,3 +270,13 @@ that stock blocks show, and area is the placed cell area without fill and taps.
      - 1
      - -
      - 4,666
+   * - ``make signoff`` with ``--release`` and ``make handoff``, release run of f913c3c (run record
+       Release 1.1)
+     - routed, GDS, whole sign-off of each level, own checks, hand-off views; SIGNOFF PASS twice;
+       view check failed
+     - +36.3 (tile), +47.1 (top)
+     - 0
+     - +10.0, +8.1
+     - 1
+     - 0
+     - 1,656 (tile), 4,437 (top)

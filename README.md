@@ -10,43 +10,48 @@ sixteen times, and the control top `afs_top` with four `fakeram_256x64` SRAMs.
 
 ![routed afs_top](doc/images/afs_top.png)
 
-**Release 1.0 is the commit that holds this README.** Its RTL, constraints, flow and checks are
-those of commit b4e3a4e, and the commits after that one change only documents and run records. The
-release run, `make signoff` and then `make handoff` in a clean clone of b4e3a4e beside the working
-copy (so that the sign-off command's lock check compared the limits), gave SIGNOFF PASS under the
-release bars for `afs_tile` (28 checks) and `afs_top` (31 checks), passed the project's own checks
-and wrote every hand-off view with its manifest. `make signoff` took 47 minutes with 8 flow and 10
-sign-off threads, and `make handoff` 1.7 minutes (run record Release 1.0). Nothing stands in
-`signoff/pending`. Merula-AFS 1.0 release notes give what was signed off, what is open and the
-changes since the RTL freeze, and Merula-AFS integration notes are the chip team's manual (both in
-`doc/`).
+**Release 1.1 is the commit that holds this README.** Its RTL, constraints, flow and checks are
+those of commit 56eb2b2, and the commits after that one change only documents, run records and the
+layout pictures. Release 1.0 is commit 35455b8, and builds as before from it. Release 1.1 cuts the
+power on the workload from 4.93 to 3.69 mW a tile and from 114.3 to 87.2 mW for the chip with
+enable-driven clock gates in the tile and the top, holds every data transition of both levels to
+150 ps, and changes no function, port or cycle of latency. The release run, `make signoff` and then
+`make handoff` in a clean clone of 56eb2b2 beside the working copy (so that the sign-off command's
+lock check compared the limits and the locked testbench), gave SIGNOFF PASS under the release bars
+for `afs_tile` (28 checks) and `afs_top` (31 checks; lock, faults 9 of 9, record 18 of 18), passed
+the project's own checks ("signoff: 11 passed, 0 failed") and wrote every hand-off view with its
+manifest, but the view check of the top's timing views failed (run record Release 1.1). Nothing stands in `signoff/pending`. Merula-AFS release notes give
+each target's figure in both releases, every change since 1.0 and what is open, and Merula-AFS
+integration notes are the chip team's manual (both in `doc/`).
 
 ## Targets and results
 
-Every figure below comes from the release run.
+Every figure below comes from the release run of 56eb2b2, with release 1.0's in parentheses where
+release 1.1 moved it.
 
 | target | limit | afs_tile | afs_top |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps | setup +26.8 ps, hold +6.4 ps | setup +43.1 ps, hold +6.0 ps; flat timing +26.7 ps setup, +4.0 ps hold |
-| register-port clock, scan shift | 4.0 ns, 10 ns | shift met | met in both modes (in the slack figures above) |
-| port budgets, drivers, loads | as the limits give | sdc check passes | sdc check passes |
+| core clock at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps | setup +36.3 ps (+26.8), hold +10.0 ps (+6.4) | setup +47.1 ps (+43.1), hold +8.1 ps (+6.0); flat timing +36.3 ps setup (+26.7), +4.0 ps hold (+4.0) |
+| clock gates, setup and hold of the enables | in the slack figures above | met | met |
+| register-port clock, scan shift | 4.0 ns, 10 ns | shift met | met in both modes |
+| power, typical corner, workload (goal) | tile 3.70 mW, chip 97 mW | 3.69 mW (4.93) | 87.2 mW (114.3), with 3.69 mW a tile and the SRAMs' 3 mW each on top of their Liberty power |
+| data transitions | 150 ps | 114.7 ps (181.2) | 122.9 ps (312.7) |
 | sustained pixel rate | at least 4,000 pixels per kilocycle | | 4,000 (workload run) |
 | readout and tracker in the blank | at most 327,680 cycles | | 89 cycles |
 | latency, last pixel to record written | at most 24 cycles | | 21 (`make check-latency`) |
 | outline at RTL freeze (goal) | tile 2,960 um2, top 90,100 um2 | 2,959.7 um2 | 90,091.4 um2 |
-| tile shape and utilization | 3:1 at 58% | 93.69 x 31.59 um, 57.9% | |
+| tile shape and utilization | 3:1 at 58% | 93.69 x 31.59 um, 59.7% (57.9%) | |
 | pin sides, M6 third, channels | south; free third; at most 10 um | met (floorplan check) | channels 9.99 um, pins by side, met |
 | routing layers | tile M1-M6, top M1-M7, power M8-M9 | met | met |
-| SLVT share | at most 32% | 14.6% | 7.4% |
-| static IR drop | 1.0% tile, 2.0% top | 0.34% VDD, 0.28% VSS | 1.71% VDD, 1.69% VSS |
+| SLVT share | at most 32% | 16.2% (14.6) | 7.2% (7.4) |
+| static IR drop | 1.0% tile, 2.0% top | 0.30% VDD, 0.29% VSS (0.34%, 0.28%) | 1.67% VDD, 1.47% VSS (1.71%, 1.69%) |
 | slice plan on the routed tile | every datapath register in its region | 1,585 of 1,585 | |
-| scan chains, shift simulation | four a tile; the top's through each tile row, its own, `reg_clk` apart | 451, 451, 451 and 449 flops | 20 chains (16 through the tile rows, 3 of its own, 1 on `reg_clk`) shifted 200 bits each, none wrong |
+| scan chains, shift simulation | four a tile; the top's through each tile row, its own, `reg_clk` apart | 453, 453, 453 and 450 flops | 20 chains shifted 200 bits each, none wrong |
 | DRC, LVS | no error beyond a stock block's | 0 beyond stock; LVS passes | 0 beyond stock on 188 of 940 windows; LVS passes |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 27 of 30 and 17 of 20 | lines 99.4%, branches 98.7%; 26 of 30 and 19 of 20 |
-| clock insertion (mean arrival at the registers, SS) and skew | none; given to the chip | 182.4 ps, skew 9.2 ps | 425.7 ps, skew 22.7 ps; `reg_clk` 71.3 ps |
-| placed cells (planned) | tile 20,000, top 14,000 | 10,590 | 26,750 of its own (fill and taps aside) |
-| power, typical corner, workload | | 4.93 mW | 114.3 mW, with 4.93 mW a tile and the SRAMs' 3 mW each on top of their Liberty power |
-| hand-off views | every view, with a manifest | GDS, abstract, Liberty at three corners, netlist, SPEF, constraints | the same; the timing views within 4.3 ps of the routed top's port timing |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 26 of 30 and 15 of 20 (27, 17) | lines 99.4%, branches 97.6% (98.7%); 26 of 30 and 18 of 20 (19) |
+| clock insertion (mean arrival at the registers, SS) and skew | none; given to the chip | 249.5 ps (182.4), skew 16.9 ps (9.2) | 516.9 ps (425.7), skew 30.9 ps (22.7); `reg_clk` 77.7 ps (71.3) |
+| placed cells (planned) | tile 20,000, top 14,000 | 10,884 (10,590) | 32,473 of its own (26,750) |
+| hand-off views | every view, with a manifest | GDS, abstract, Liberty at three corners, netlist, SPEF, constraints | the same; the view check failed: the top's views give up to 9.0 ps less hold slack than the routed top at three input groups (tolerance 5 ps) |
 
 The top's drop is measured from the SoC's bumps, taken as a regular array every 50 um on each rail
 with a 16 um pad each (the specification's power section gives the array, and
@@ -54,22 +59,31 @@ with a 16 um pad each (the specification's power section gives the array, and
 the supply assumptions, the pins, scan and resets are given in the integration notes. Both sign-off
 runs matched the figures recorded in `runs/signoff.csv`.
 
-## Open items
+## Closed and open
 
-Merula-AFS 1.0 release notes list every open item, and the integration notes, section Known
-limitations and open items, give each with the run that shows it. In short:
+Release 1.1 closed: the power goals, the clock gates of both levels with every gating hazard of the
+design review (cases G1 to G5) tested and planted as a fault, the data transition limit (the top's
+worst slew was 312.7 ps against the library's 320 ps), and the record of coupling on the channel nets
+(run record Data transition limit). Merula-AFS release notes list every open item, and the
+integration notes, section Known limitations and open items, give each with the run that shows it.
+In short:
 
-- Margins are thin in three places: the top's hold slack (+6.0 ps in sign-off, +4.0 ps in flat
-  timing, on the scan inputs of tile r0_l0), the worst slew (312.7 ps against 320 ps) and the
-  top's static drop (1.71% against 2.0%, on the assumed bump array).
-- The drc deck ran on 188 of the top's 940 windows, the sign-off command's sample. No step checks
-  crosstalk.
+- The view check of the hand-off failed: the top's timing views give up to 9.0 ps less hold slack
+  than the routed top on `reg_req`, `pd_valid` and `reg_addr` at SS (tolerance 5 ps), and
+  `make handoff` did not stop on it.
+- The tile meets its power goal with 0.006 mW to spare on the workload and its utilization bound
+  with 0.3 points, and an estimate for a full 8K frame puts it at 4.0 mW (run records Release 1.1
+  power and Tile utilization with the clock gates).
+- Flat hold is +4.0 ps in mode shift at the fast corner.
+- The tile's own mutant check caught 26 of 30 and 15 of 20, at most one above its bars. The
+  survivors change only when a gate opens, or drop the tile's reset (design review, cases E6 to E11).
+- The drc deck ran on 188 of the top's 940 windows, the sign-off command's sample. No step estimates
+  crosstalk, and coupling is half to three quarters of the wire capacitance on the longest channel
+  nets.
 - Figures through the SRAMs rest on the kit's typical-only view and are estimates, and the kit
   gives the SRAM no layout.
-- Five mutants survive in the sign-off count. Internal rules bound into the testbench catch four,
-  and the fifth is argued equivalent for every legal input (design review, cases E1 to E5).
-- The design is about 196,200 placed cells (16 tiles of 10,590 and the top's 26,750) against the
-  planned 334,000. Nothing was added to reach the plan.
+- The design is about 206,600 placed cells against the planned 334,000. Nothing was added to
+  reach the plan.
 
 ## RTL freeze
 
@@ -105,12 +119,15 @@ the tile's clock gates bound in (`make check-gating`), the testbench with mutant
 sign-off command, the
 tile through global placement with its flow checks and the equivalence proof of the placed netlist,
 the top through detailed placement on views of that tile, the floorplan and scan check of both
-placed levels, and the early sign-off run of each level. It took 17 minutes on a clean clone of
-c810d07 with an empty home folder.
+placed levels, and the early sign-off run of each level. It took 31 minutes on a clean clone of
+f913c3c with an empty home folder and `SIGNOFF_THREADS=4` ("ci: 10 passed, 0 failed"), 20 of them
+in the testbench's mutants.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command with `--release` on the tile
 and then on the top, and then the project's own checks: latency probe, four-state reset run (with a
-short frame, on the routed netlists), the comparison with release 1.0 (`make check-gating`), SLVT
+short frame, on the routed netlists), the check of the release 1.0 reference RTL against its
+generator (`make check-reference`, which reads the history of a clone), the comparison with
+release 1.0 (`make check-gating`), SLVT
 share, scan shift through every chain, flat timing across
 the hierarchy, clock arrival and skew at every register and macro clock pin (`make check-clocks`),
 and the floorplan, scan and slice checks of the routed layouts. Each own check was seen to fail on a
@@ -122,7 +139,9 @@ hand-off views of both levels to `build/handoff` (GDS, abstracts, Liberty at thr
 netlists with scan, parasitics, constraints of each mode, scan chain and pin lists), checks the
 top's timing views against the routed top's port timing and writes a manifest (Merula-AFS
 integration notes, section Views). `make gating-shares` prints the share of the testbench's
-workload run in which the band clock and each clock gate of one tile are open. `build/` holds every
+workload run in which the band clock and each clock gate of one tile are open, `make power-groups`
+splits each level's sign-off power by kind of cell and register group, and `make coupling-ratio`
+gives the coupling share of the top's ten longest channel nets. `build/` holds every
 result and is never committed.
 
 The project needs the installed `signoff` command (the sign-off judge of this machine, configured
