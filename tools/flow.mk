@@ -95,3 +95,8 @@ VIEW_SOURCE ?= 6_final.odb
 VIEW_TARGET ?= finish
 
 $(foreach config,$(wildcard flow/*/config.mk),$(eval $(call level_rules,$(notdir $(patsubst %/,%,$(dir $(config)))))))
+
+# Timer settings for the top's hand-off views (make handoff). The router times the inputs of a gate
+# that carry one signal as switching together, which the sign-off timer does not; the hand-off's
+# views are written as sign-off reads them.
+HANDOFF_VIEW_TIMING = $(CURDIR)/tools/view_timing.tcl
