@@ -252,8 +252,9 @@ check-reset-x: RESET_X_FILES = rtl/afs_pkg.sv $(top_results)/6_final.v $(tile_re
 check-reset-x: $(NETLIST_CELL_MODELS)
 
 # hand-off views of both levels, from the layouts that make signoff judged
-# The top's views are written from the sign-off command's parasitics, so that they time its
-# ports as sign-off does.
+# The top's views are written from the sign-off command's parasitics and under the timer settings
+# of HANDOFF_VIEW_TIMING (tools/), so that they time its ports as sign-off does. The tile's views
+# are the ones that the top was laid out and signed off with, copied as they are.
 HANDOFF = $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(BUILD_DIR)/handoff_work
 SIGNOFF_RUN = $(BUILD_DIR)/signoff_run.txt
@@ -293,7 +294,7 @@ handoff:
 		setting=$$(echo $$corner | tr a-z A-Z); \
 		( LEVEL=afs_top VIEW_CORNER=$$corner VIEW_LIBS="$$($(call handoff_libs,afs_top,$${setting}))" \
 		VIEW_DIR=$(HANDOFF_WORK)/views VIEW_DB=$(top_results)/6_final.odb VIEW_SPEF=$(HANDOFF)/afs_top.spef \
-		LEVEL_SDC=$(CURDIR)/constraints/afs_top_func.sdc PLATFORM_DIR=$(ASAP7_DIR) \
+		LEVEL_SDC=$(CURDIR)/constraints/afs_top_func.sdc PLATFORM_DIR=$(ASAP7_DIR) VIEW_TIMING_TCL=$(HANDOFF_VIEW_TIMING) \
 		$(OPENROAD_EXE) -threads $(HANDOFF_THREADS) -exit flow/scripts/views.tcl \
 		> $(HANDOFF_WORK)/views/$$corner.log 2>&1 || touch $(HANDOFF_WORK)/views/$$corner.failed ) & \
 	done; \
@@ -337,5 +338,6 @@ handoff:
 		--liberty $(HANDOFF)/afs_top_fast.lib \
 		SS=$(HANDOFF_WORK)/layout.slow.tsv,$(HANDOFF_WORK)/view.slow.tsv,$(SIGNOFF_OUT)/afs_top/timing/func/SS/sta.tsv \
 		FF=$(HANDOFF_WORK)/layout.fast.tsv,$(HANDOFF_WORK)/view.fast.tsv,$(SIGNOFF_OUT)/afs_top/timing/func/FF/sta.tsv \
-		| tail -n 4
+		> $(HANDOFF_WORK)/view_check.log; \
+	status=$$?; tail -n 4 $(HANDOFF_WORK)/view_check.log; exit $$status
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) --signoff-run $(SIGNOFF_RUN) --signoff-out $(SIGNOFF_OUT)

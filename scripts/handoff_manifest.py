@@ -57,7 +57,7 @@ VIEWS = [
 for corner in CORNERS:
     VIEWS.append((f"afs_top_{corner}.lib", "afs_top", corner,
                   "timing view, mode func, written from the sign-off command's parasitics, the block's derates held "
-                  "in its check arcs", "handoff"))
+                  "in its check arcs, inputs of a gate on one net timed one by one as sign-off times them", "handoff"))
     VIEWS.append((f"afs_tile_{corner}.lib", "afs_tile", corner,
                   "timing view, mode func, without derates, as the top was built and signed off with", "signoff"))
 

@@ -40,6 +40,13 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
+# Timer settings that the views are written under (VIEW_TIMING_TCL), where they differ from the
+# layout steps'. The hand-off gives the top's views the sign-off timer's reading of a gate whose
+# inputs carry one signal, so that the chip times the block's ports as sign-off did.
+if {[info exists ::env(VIEW_TIMING_TCL)] && $::env(VIEW_TIMING_TCL) ne ""} {
+  source $::env(VIEW_TIMING_TCL)
+}
+
 write_timing_model -library_name ${level}_$corner $::env(VIEW_DIR)/${level}_$corner.lib
 
 if {$corner eq "slow"} {
