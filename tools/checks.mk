@@ -164,14 +164,20 @@ check-gating:
 	done; \
 	test $$status -eq 0 && echo "GATING PASS"
 
-# cycle shares of the band clock and of each gate of u_tile_r0_l0 in the testbench's workload run
+# cycle shares of the band clock and of each gate of u_tile_r0_l0 in the testbench's workload run,
+# and the enable shares of the top's gates and of its ungated column walk
 SHARES_LOG = $(GATING_BUILD)/workload_shares.log
+TOP_GATES ?= 20
 
 gating-shares:
 	mkdir -p $(GATING_BUILD)
 	$(POPPY) sim --threads $(CHECKS_THREADS) -nospecify --top afs_tb \
 	  $(CHECKS_RTL) $(RTL_CELL_MODELS) tb/fakeram_256x64.sv tb/afs_tb.sv tests/gating/afs_gate_shares.sv \
-	  +test=workload > $(SHARES_LOG) 2>&1; \
+	  tests/gating/afs_top_gate_shares.sv +test=workload > $(SHARES_LOG) 2>&1; \
 	status=$$?; \
 	grep '^SHARE' $(SHARES_LOG); \
+	grep '^TOP_SHARE' $(SHARES_LOG) | sort; \
+	gates=$$(grep -c '^TOP_SHARE .*share=[0-9.]*%$$' $(SHARES_LOG)); \
+	test $$gates -eq $(TOP_GATES) || { echo "SHARES FAIL: $$gates of the top's $(TOP_GATES) gates counted"; exit 1; }; \
+	grep -q '^TOP_SHARE .*(no gate)$$' $(SHARES_LOG) || { echo "SHARES FAIL: no share of the column walk"; exit 1; }; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(SHARES_LOG) && grep -q '^SHARE lane_gate' $(SHARES_LOG)
