@@ -728,10 +728,6 @@ release 1.0 is recorded in the run record Release 1.0.
        the four other and five control-logic survivors changes only the enable of the history gate
        (through ``beat_valid_q``, ``band_wake``, ``band_enable_delayed`` or ``history_count``) or of
        the lane-sum gate (``lane_enable``), or holds the tile's reset capture ``rst_q`` at 0.
-   * - gate enable shares
-     - The top's clock gates were chosen by the share of cycles in which each enable is high on the
-       workload. These shares come from one simulation with a probe that is not in the repository,
-       and no make target repeats them (run record Release 1.1 power).
    * - design rule check
      - The drc deck ran on 188 of the top's 940 windows and on 36 of
        the tile's 40, the sign-off command's sample (release run). Draws of other windows were run

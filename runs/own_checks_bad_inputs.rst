@@ -353,6 +353,11 @@ below was rejected with exit 2, except the last, which no check catches.
      - ``make gating-shares CHECKS_RTL=...``
      - the simulator stops on the missing module, no ``SHARE`` line
      - the one run
+   * - top's gate shares
+     - one gate more expected than the top holds
+     - ``make gating-shares TOP_GATES=21``
+     - ``SHARES FAIL: 20 of the top's 21 gates counted``, exit 2
+     - the one run
    * - none
      - ``rtl/afs_tile.sv`` with the wake-up term taken out of ``history_start``
      - ``make check-gating``

@@ -172,9 +172,12 @@ Top by unit
      - 1.377
 
 Each choice of the top's gates was made from the release 1.0 power of the registers' flip-flops and
-the share of cycles in which the gate's enable is high. The shares come from one simulation of the
-workload run (20,958 cycles, reset included) with a probe that is not in the repository, so they are
-not repeated by any make target.
+the share of cycles in which the gate's enable is high. ``make gating-shares`` gives the shares: it
+runs the testbench's workload with a probe on every clock gate of the top and on the ungated column
+walk (``tests/gating/afs_top_gate_shares.sv``), over all 20,958 clock edges of the run, reset
+included. The figures below are from that target on the release 1.1 RTL (run of 2026-12-26); they equal the
+shares that were taken before the gates were chosen, with a probe outside the repository, except the
+frame-end FIFO's, which that table had left inside the range of the other FIFOs.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +222,7 @@ not repeated by any make target.
    * - FIFO entries (readout queue, address FIFOs, frame-end FIFO)
      - 604
      - 0.773
-     - 1.3% to 2.8%
+     - 0.02% to 2.75%
      - yes
      - an entry loads only at a push
    * - span controller, window map
@@ -366,4 +369,3 @@ What stays open
 * The tile goal is met with 0.006 mW to spare on the workload, and the 8K estimate exceeds it by
   0.3 mW.
 * The history gate costs more in its tree than it saves.
-* The top's enable shares rest on a simulation outside the repository.

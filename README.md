@@ -139,7 +139,8 @@ hand-off views of both levels to `build/handoff` (GDS, abstracts, Liberty at thr
 netlists with scan, parasitics, constraints of each mode, scan chain and pin lists), checks the
 top's timing views against the routed top's port timing and writes a manifest (Merula-AFS
 integration notes, section Views). `make gating-shares` prints the share of the testbench's
-workload run in which the band clock and each clock gate of one tile are open, `make power-groups`
+workload run in which the band clock and each clock gate of one tile are open, and in which the
+enable of each of the top's clock gates is high, `make power-groups`
 splits each level's sign-off power by kind of cell and register group, and `make coupling-ratio`
 gives the coupling share of the top's ten longest channel nets. `build/` holds every
 result and is never committed.
