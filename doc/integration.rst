@@ -87,19 +87,25 @@ cycle) in sign-off.
 ``make handoff`` checks the views once against the routed top. It times each view as one cell in a
 wrapper, with the committed constraints of mode ``func`` and each budget moved from the reference
 register to the clock port, and compares each port group's worst setup and hold slack with those of
-the routed top at the slow and fast corners. The largest difference must stay within 5 ps. In the
-release run it was 9.0 ps on the input hold of ``reg_req`` at SS, so the check failed. The views give
-less hold slack than the routed top on ``reg_req`` (9.0 ps), ``pd_valid`` (6.8 ps) and ``reg_addr``
-(5.2 ps), so they are pessimistic there, and the failure stays open. ``make handoff`` did not stop on
-it, because the recipe pipes the check's output through ``tail``. The routed top's figures in the
-check agreed with the sign-off command's within 4.1 ps wherever its
-timing table names the port group (run record Release 1.1). In the release run of release 1.0 the
-largest difference was 4.3 ps (run record Release 1.0). The check's report is
-``afs_top_view_check.txt`` in the views.
+the routed top at the slow and fast corners. The largest difference must stay within 5 ps, and
+``make handoff`` fails otherwise. In the release run it was 1.8 ps (run record Release 1.1).
+
+The router's timer writes the views, and by default it times the inputs of a gate that carry one
+signal as switching together, which the sign-off timer does not. The top's views are written with
+that timing off, as sign-off times such gates. With it on, the views of the same layouts asked up to
+10.6 ps more hold on a rising ``reg_req``, gave 9.0, 6.8 and 5.2 ps less hold slack than the routed
+top on ``reg_req``, ``pd_valid`` and ``reg_addr`` at SS, and failed the check in the first release
+run of release 1.1. The routed top's figures in the check agreed with the sign-off command's within
+4.1 ps wherever its timing table names the port group. In the release run of release 1.0 the largest
+difference was 4.3 ps (run record Release 1.0). The check's report is ``afs_top_view_check.txt`` in
+the views.
 
 The tile's views are written without derates and from the layout flow's parasitics, as the top was
 built with them. Their check arcs are nominal, so timing by the views leaves out the tile's own
-variation on the paths into a tile. Flat timing of the top with the tile netlists covers it.
+variation on the paths into a tile. Flat timing of the top with the tile netlists covers it. They
+were written with the router's joint timing of inputs on one signal, and ask up to 14 ps more hold
+than the same views without it, at table corners on some lane-sum inputs (``sum_in_energy``,
+``sum_in_count``), so they are pessimistic there.
 
 The tile's views carry the transition limit of section Port timing as ``max_transition``, 150 ps on
 every output and 125.4 to 149.9 ps on every input that the tile reads, over the three corners.
@@ -676,26 +682,29 @@ release 1.0 is recorded in the run record Release 1.0.
    * - Item
      - Limitation and run
    * - flat timing
-     - Flat timing passes in both modes. Mode ``func`` leaves +24.6 ps of setup at the slow corner,
-       from ``stat_ready`` to ``u_readout.stat_data[8]``, and +6.9 ps of hold at the fast corner,
-       from ``scan_in[5]`` into tile r1_l0 (release run, ``afs_top-flat-timing``). The constraints
+     - Flat timing passes in both modes. Mode ``func`` leaves +36.3 ps of setup at the slow corner,
+       on a tile's own path from ``u_tile_r1_l3/u_config.coefficient[103]`` to
+       ``u_fir.gen_coef[8].product_high[19]``, and +8.1 ps of hold at the fast corner, from
+       ``reg_wdata[15]`` to ``u_reg_bridge.request_wdata_q[15]``. Mode ``shift`` leaves +4.0 ps of
+       hold at the fast corner, from ``pix_valid`` to ``u_pixel_input.valid_q`` (release run,
+       ``afs_top-flat-timing``). The constraints
        are first read on the top with its tile views, as in the top's sign-off, and the resolved
        constraints name the reference registers of the port budgets as pins. The budgets therefore
        count from a register at the mean arrival of the top's own registers, and not from the flat
        level's mean, which counts the tile flops as well (section Clock insertion). The top's
-       sign-off leaves +29.9 ps on the same input.
+       sign-off leaves +17.3 ps on the path from ``pix_valid`` in mode ``shift`` at the fast corner.
    * - thin hold margin
-     - The top's worst hold slack in sign-off is +9.1 ps, from ``reg_wdata[28]`` to
-       ``u_reg_bridge.request_wdata_q[28]``, and the tile's is +10.0 ps, on its own scan path from
+     - The top's worst hold slack in sign-off is +8.1 ps, from ``reg_wdata[15]`` to
+       ``u_reg_bridge.request_wdata_q[15]``, and the tile's is +10.0 ps, on its own scan path from
        ``u_config.coefficient[2]`` to ``u_config.coefficient[1]``, both at the fast corner. Flat
-       timing of mode ``func`` gives +6.9 ps at the fast corner, from ``scan_in[5]`` into tile r1_l0
-       (release run, sign-off of both levels and ``afs_top-flat-timing``). The layout flow puts 32
-       buffers ahead of the scan inputs of the lane-0 tiles after the clock tree, and 5 of them are
-       left after the repair at global routing. A chip that drives the inputs later than the
-       budgets' minimum of 0 ps gains margin.
+       timing gives +8.1 ps on the same path in mode ``func`` and +4.0 ps from ``pix_valid`` in
+       mode ``shift``, both at the fast corner (release run, sign-off of both levels and
+       ``afs_top-flat-timing``). The layout flow puts 32 buffers ahead of the scan inputs of the
+       lane-0 tiles after the clock tree, and all 32 stay in the routed top. A chip that drives the
+       inputs later than the budgets' minimum of 0 ps gains margin.
    * - slew
      - The constraints of both levels hold every pin to 150 ps, and sign-off's electrical check holds
-       the same limit at every corner and mode. The worst slew is 119.9 ps in the top and 114.7 ps in
+       the same limit at every corner and mode. The worst slew is 122.9 ps in the top and 114.7 ps in
        the tile, both at SS (release run, sign-off of both levels). Release 1.0 set no such limit, and
        its top reached 312.7 ps against the library's 320 ps (release run of release 1.0, sign-off
        of ``afs_top``).
@@ -710,11 +719,12 @@ release 1.0 is recorded in the run record Release 1.0.
        utilization with the clock gates).
    * - port registers off the mean arrival
      - The port budgets count from the mean ``clk`` arrival, and the port registers spread around it.
-       At SS the pixel input registers are clocked from 11.0 ps before to 6.1 ps after the mean, and
-       the readout's ``stat_data`` registers from 2.5 ps before to 4.1 ps after it (release run,
+       At SS the pixel input registers are clocked from 7.5 ps before to 15.1 ps after the mean, and
+       the readout's ``stat_data`` registers from 3.0 to 7.5 ps after it (release run,
        ``make check-clocks``, pin report of the top). The sign-off command's port skew check found
-       ``u_readout.unopened_q`` furthest from the mean, 16.4 ps after it against a bar of 45.5 ps
-       (release run, sign-off of ``afs_top``).
+       ``u_pixel_input.data_q[4]`` furthest from the mean at SS, 15.1 ps after it, and
+       ``u_tracker.pd_ready`` at FF, 20.0 ps before it, against a bar of 45.5 ps (release run,
+       sign-off of ``afs_top``).
    * - SRAM figures
      - Every figure through an SRAM rests on its typical-only view, derated (section SRAMs).
    * - tile views

@@ -12,13 +12,15 @@ Release 1.1
 Release 1.1 cuts the power of release 1.0 by a quarter with enable-driven clock gates in the tile
 and in the top, and changes no function, no port and no cycle of latency. It also holds every data
 transition of both levels to 150 ps. Release 1.1 is the commit that holds these notes. Its RTL,
-constraints, flow and checks are those of commit f913c3c, and the commits after that one change only
-documents and run records. Release 1.0 is commit 35455b8, and stays buildable from it.
+constraints, flow and checks are those of commit 9192588. The commits after that one change only
+documents, run records, the layout pictures and ``make gating-shares``, whose probe of the top's gates
+neither ``make signoff`` nor ``make ci`` runs. Release 1.0 is commit 35455b8, and stays buildable
+from it.
 
 Sign-off
 ~~~~~~~~
 
-The release run built both levels from the RTL to GDS in a clean clone of commit f913c3c, beside the
+The release run built both levels from the RTL to GDS in a clean clone of commit 9192588, beside the
 working copy so that the sign-off command's lock check compared the limits and the locked testbench.
 It ran ``make signoff`` under the release bars and then ``make handoff``. The run record Release 1.1
 gives its summary lines and times.
@@ -50,17 +52,19 @@ gives its summary lines and times.
    * - ``check-layout``
      - FLOORPLAN PASS (tile 59.7%), slice report 1,585 of 1,585
    * - ``make handoff``
-     - every view written, manifest of 27 files and 3 views not written; the view check failed, with
-       the views up to 9.0 ps more pessimistic than the routed top on three input hold groups
+     - every view written, manifest of 27 files and 3 views not written; VIEW CHECK PASS, the top's
+       views within 1.8 ps of the routed top's port timing
 
-Nothing stands in the pending list of either level. The run took 79 minutes with 8 flow and 10
-sign-off threads, and ``make handoff`` 2.2 minutes.
+Nothing stands in the pending list of either level. The run took 83 minutes with 8 flow and 10
+sign-off threads, and ``make handoff`` 2.2 minutes. A first release run, of commit f913c3c, gave
+the same layouts and sign-off figures, but its view check failed by up to 9.0 ps (item Hand-off views
+below).
 
 Targets, release 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 figures come from its release run, and release 1.1 figures from the release run of
-f913c3c.
+9192588.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +145,7 @@ f913c3c.
    * - clock insertion and skew at SS, tile and top
      - given to the chip
      - 182.4 ps and 9.2 ps; 425.7 ps and 22.7 ps
-     - 249.5 ps and 16.9 ps; 504.9 ps and 53.5 ps
+     - 249.5 ps and 16.9 ps; 516.9 ps and 30.9 ps
    * - placed cells, tile and top's own
      - 20,000 and 14,000 planned
      - 10,590; 26,750
@@ -195,15 +199,16 @@ chip.
    * - power goals in both sign-off configurations
      - the release's targets, judged by sign-off
    * - ``make power-groups``, ``make coupling-ratio``, ``make gating-shares``
-     - the records of power by group, coupling on the channel nets and the workload's shares
+     - the records of power by group, coupling on the channel nets and the workload's shares, with
+       the enable share of each of the top's gates
+   * - hand-off: the top's timing views written with the router's joint timing of inputs on one
+       signal off, and the view check's status kept by ``make handoff``
+     - the first release run's views asked up to 10.6 ps more hold than sign-off's timer finds, and
+       the recipe passed the failed check (run record Release 1.1)
 
 Open and not run
 ~~~~~~~~~~~~~~~~
 
-- The view check of the top's timing views failed: on the input hold of ``reg_req``, ``pd_valid``
-  and ``reg_addr`` at SS the views give 9.0, 6.8 and 5.2 ps less slack than the routed top, against a
-  tolerance of 5 ps. The views are pessimistic there. ``make handoff`` pipes the check through
-  ``tail`` and did not stop on it.
 - Flat hold is +4.0 ps in mode ``shift`` at the fast corner.
 - The tile holds cells on 59.7% of its core, 0.3 points inside the floorplan check's bound (run record
   Tile utilization with the clock gates).
@@ -212,18 +217,20 @@ Open and not run
   Release 1.1 power).
 - The history's gate does not pay for its own branch of the tree on the workload, where it is open
   76% of the time.
-- The top's own registers spread over 53.5 ps at SS, against 22.7 ps in release 1.0, since the gates
+- The top's own registers spread over 30.9 ps at SS, against 22.7 ps in release 1.0, since the gates
   at the top add branches of their own. The port budgets and the clocks check hold them (Merula-AFS
   integration notes, section Clock insertion).
 - The tile's own mutant check caught 26 of 30 and 15 of 20. The survivors change only when the
   history or lane gate opens, or drop the tile's reset, which ``make check-gating`` catches
   (Merula-AFS design review, cases E6 to E11). The top's check caught 26 of 30 and 18 of 20.
-- The enable shares behind the choice of the top's gates come from a simulation outside the
-  repository.
 - The drc deck ran on 188 of the top's 940 windows, the sign-off command's sample, on a layout that
   no other draw has seen. No step estimates crosstalk, and coupling is half to three quarters of the
   wire capacitance on most of the ten longest channel nets (run record Data transition limit).
 - Figures through the SRAMs rest on the kit's typical-only view, derated by 10%, and are estimates.
+- The tile's timing views, with which the top was laid out and signed off and which the hand-off
+  delivers, keep the router's joint timing of inputs on one signal. At table corners they ask up to
+  14 ps more hold on some lane-sum inputs than views written without it, so they are pessimistic
+  there (Merula-AFS integration notes, section Timing views).
 - The hand-off has no timing views in mode ``shift``, one SPEF for all corners and no SRAM layout
   (Merula-AFS integration notes, section Views).
 - The design is about 206,600 placed cells against the planned 334,000. Nothing was added to

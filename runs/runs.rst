@@ -270,10 +270,20 @@ that stock blocks show, and area is the placed cell area without fill and taps.
      - 1
      - -
      - 4,666
-   * - ``make signoff`` with ``--release`` and ``make handoff``, release run of f913c3c (run record
-       Release 1.1)
+   * - ``make signoff`` with ``--release`` and ``make handoff``, first release run, of f913c3c (run
+       record Release 1.1)
      - routed, GDS, whole sign-off of each level, own checks, hand-off views; SIGNOFF PASS twice;
        view check failed
+     - +36.3 (tile), +47.1 (top)
+     - 0
+     - +10.0, +8.1
+     - 1
+     - 0
+     - 1,656 (tile), 4,437 (top)
+   * - ``make signoff`` with ``--release`` and ``make handoff``, release run of 9192588 (run record
+       Release 1.1)
+     - the same, with the hand-off's views written as sign-off times tied inputs; SIGNOFF PASS twice;
+       view check passed (1.8 ps); DEFs byte-identical to the first run's
      - +36.3 (tile), +47.1 (top)
      - 0
      - +10.0, +8.1

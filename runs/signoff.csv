@@ -25,7 +25,7 @@ afs_top,exceptions,14
 afs_top,hold_slack_ns,0.008058
 afs_top,max_delays_ns,0.909
 afs_top,period_ns,0.909
-afs_top,power_mw,87.2597
+afs_top,power_mw,87.2419
 afs_top,setup_slack_ns,0.047141
 afs_top,synth_cells,21457
 afs_top,timed_endpoints,24967

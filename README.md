@@ -11,22 +11,24 @@ sixteen times, and the control top `afs_top` with four `fakeram_256x64` SRAMs.
 ![routed afs_top](doc/images/afs_top.png)
 
 **Release 1.1 is the commit that holds this README.** Its RTL, constraints, flow and checks are
-those of commit 56eb2b2, and the commits after that one change only documents, run records and the
-layout pictures. Release 1.0 is commit 35455b8, and builds as before from it. Release 1.1 cuts the
+those of commit 9192588. The commits after that one change only documents, run records, the layout
+pictures and `make gating-shares`, whose probe of the top's gates neither `make signoff` nor
+`make ci` runs. Release 1.0 is commit 35455b8, and builds as before from it. Release 1.1 cuts the
 power on the workload from 4.93 to 3.69 mW a tile and from 114.3 to 87.2 mW for the chip with
 enable-driven clock gates in the tile and the top, holds every data transition of both levels to
 150 ps, and changes no function, port or cycle of latency. The release run, `make signoff` and then
-`make handoff` in a clean clone of 56eb2b2 beside the working copy (so that the sign-off command's
+`make handoff` in a clean clone of 9192588 beside the working copy (so that the sign-off command's
 lock check compared the limits and the locked testbench), gave SIGNOFF PASS under the release bars
 for `afs_tile` (28 checks) and `afs_top` (31 checks; lock, faults 9 of 9, record 18 of 18), passed
 the project's own checks ("signoff: 11 passed, 0 failed") and wrote every hand-off view with its
-manifest, but the view check of the top's timing views failed (run record Release 1.1). Nothing stands in `signoff/pending`. Merula-AFS release notes give
+manifest, and the top's timing views passed their check within 1.8 ps (run record Release 1.1).
+Nothing stands in `signoff/pending`. Merula-AFS release notes give
 each target's figure in both releases, every change since 1.0 and what is open, and Merula-AFS
 integration notes are the chip team's manual (both in `doc/`).
 
 ## Targets and results
 
-Every figure below comes from the release run of 56eb2b2, with release 1.0's in parentheses where
+Every figure below comes from the release run of 9192588, with release 1.0's in parentheses where
 release 1.1 moved it.
 
 | target | limit | afs_tile | afs_top |
@@ -51,7 +53,7 @@ release 1.1 moved it.
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 26 of 30 and 15 of 20 (27, 17) | lines 99.4%, branches 97.6% (98.7%); 26 of 30 and 18 of 20 (19) |
 | clock insertion (mean arrival at the registers, SS) and skew | none; given to the chip | 249.5 ps (182.4), skew 16.9 ps (9.2) | 516.9 ps (425.7), skew 30.9 ps (22.7); `reg_clk` 77.7 ps (71.3) |
 | placed cells (planned) | tile 20,000, top 14,000 | 10,884 (10,590) | 32,473 of its own (26,750) |
-| hand-off views | every view, with a manifest | GDS, abstract, Liberty at three corners, netlist, SPEF, constraints | the same; the view check failed: the top's views give up to 9.0 ps less hold slack than the routed top at three input groups (tolerance 5 ps) |
+| hand-off views | every view, with a manifest | GDS, abstract, Liberty at three corners, netlist, SPEF, constraints | the same; the top's views within 1.8 ps of the routed top's port timing (tolerance 5 ps; 4.3) |
 
 The top's drop is measured from the SoC's bumps, taken as a regular array every 50 um on each rail
 with a 16 um pad each (the specification's power section gives the array, and
@@ -63,14 +65,14 @@ runs matched the figures recorded in `runs/signoff.csv`.
 
 Release 1.1 closed: the power goals, the clock gates of both levels with every gating hazard of the
 design review (cases G1 to G5) tested and planted as a fault, the data transition limit (the top's
-worst slew was 312.7 ps against the library's 320 ps), and the record of coupling on the channel nets
-(run record Data transition limit). Merula-AFS release notes list every open item, and the
+worst slew was 312.7 ps against the library's 320 ps), the record of coupling on the channel nets
+(run record Data transition limit), and the hand-off's view check, which failed in the first release
+run because the views were timed with the router's joint timing of inputs on one signal, which
+sign-off does not use; they are now written without it (run record Release 1.1). Merula-AFS release
+notes list every open item, and the
 integration notes, section Known limitations and open items, give each with the run that shows it.
 In short:
 
-- The view check of the hand-off failed: the top's timing views give up to 9.0 ps less hold slack
-  than the routed top on `reg_req`, `pd_valid` and `reg_addr` at SS (tolerance 5 ps), and
-  `make handoff` did not stop on it.
 - The tile meets its power goal with 0.006 mW to spare on the workload and its utilization bound
   with 0.3 points, and an estimate for a full 8K frame puts it at 4.0 mW (run records Release 1.1
   power and Tile utilization with the clock gates).
@@ -119,8 +121,8 @@ the tile's clock gates bound in (`make check-gating`), the testbench with mutant
 sign-off command, the
 tile through global placement with its flow checks and the equivalence proof of the placed netlist,
 the top through detailed placement on views of that tile, the floorplan and scan check of both
-placed levels, and the early sign-off run of each level. It took 31 minutes on a clean clone of
-f913c3c with an empty home folder and `SIGNOFF_THREADS=4` ("ci: 10 passed, 0 failed"), 20 of them
+placed levels, and the early sign-off run of each level. It took 32 minutes on a clean clone of
+01a9aad with an empty home folder and `SIGNOFF_THREADS=4` ("ci: 10 passed, 0 failed"), 20 of them
 in the testbench's mutants.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command with `--release` on the tile
