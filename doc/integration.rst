@@ -740,9 +740,9 @@ release 1.0 is recorded in the run record Release 1.0.
        the lane-sum gate (``lane_enable``), or holds the tile's reset capture ``rst_q`` at 0.
    * - design rule check
      - The drc deck ran on 188 of the top's 940 windows and on 36 of
-       the tile's 40, the sign-off command's sample (release run). Draws of other windows were run
-       on the top's layout of release 1.0 only (run record make signoff on a clean checkout).
-       Windows that no draw took were not checked.
+       the tile's 40, the sign-off command's sample (release run). Three more draws on the top's
+       release layout passed, and the four draws together covered about 373 distinct windows (run
+       record Release 1.1). Windows that no draw took were not checked.
    * - crosstalk
      - No step checks crosstalk. The layout tool's buffering against it is switched off at the top
        (run record Cells added to afs_top by placement, clock tree and repair). The 150 ps transition

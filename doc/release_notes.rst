@@ -223,8 +223,9 @@ Open and not run
 - The tile's own mutant check caught 26 of 30 and 15 of 20. The survivors change only when the
   history or lane gate opens, or drop the tile's reset, which ``make check-gating`` catches
   (Merula-AFS design review, cases E6 to E11). The top's check caught 26 of 30 and 18 of 20.
-- The drc deck ran on 188 of the top's 940 windows, the sign-off command's sample, on a layout that
-  no other draw has seen. No step estimates crosstalk, and coupling is half to three quarters of the
+- The drc deck ran on 188 of the top's 940 windows, the sign-off command's sample. Three more draws
+  of 188 windows on the release layout (``--seed`` 2, 3 and 4) passed, and the four draws together
+  covered about 373 distinct windows (run record Release 1.1); the others were not checked. No step estimates crosstalk, and coupling is half to three quarters of the
   wire capacitance on most of the ten longest channel nets (run record Data transition limit).
 - Figures through the SRAMs rest on the kit's typical-only view, derated by 10%, and are estimates.
 - The tile's timing views, with which the top was laid out and signed off and which the hand-off

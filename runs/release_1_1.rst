@@ -68,6 +68,23 @@ GDS again after the tile's sign-off, so the top's power found no report of that 
 figure in the file was written by record runs, and the release run's record check compared all of
 them (18 of 18 and 17 of 17).
 
+More drc draws
+--------------
+
+After the release run, ``signoff run signoff/afs_top.toml -j 5 --only drc --seed N`` ran with N = 2,
+3 and 4 side by side on the release layout of the top, each with its own ``--out``, in about 35
+minutes::
+
+    PASS  drc          3 of 3 items passed, 2073 s
+    PASS  drc          3 of 3 items passed, 2079 s
+    PASS  drc          3 of 3 items passed, 2110 s
+            note: the deck ran on 188 of the die's 940 windows; --seed draws others
+
+The command names no window, so the windows were located from the cell shapes in each window's
+stream, on a grid of 47 by 20 windows over the die. By that estimate the release sample and the three
+draws covered about 373 distinct windows of 940, and any two draws shared 99 to 114 windows, more than
+independent draws of 188 would. The windows that no draw took were not checked.
+
 First release run, and the view check
 -------------------------------------
 

@@ -49,7 +49,7 @@ release 1.1 moved it.
 | static IR drop | 1.0% tile, 2.0% top | 0.30% VDD, 0.29% VSS (0.34%, 0.28%) | 1.67% VDD, 1.47% VSS (1.71%, 1.69%) |
 | slice plan on the routed tile | every datapath register in its region | 1,585 of 1,585 | |
 | scan chains, shift simulation | four a tile; the top's through each tile row, its own, `reg_clk` apart | 453, 453, 453 and 450 flops | 20 chains shifted 200 bits each, none wrong |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock; LVS passes | 0 beyond stock on 188 of 940 windows; LVS passes |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock; LVS passes | 0 beyond stock on 188 of 940 windows, and on about 373 in four draws; LVS passes |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 26 of 30 and 15 of 20 (27, 17) | lines 99.4%, branches 97.6% (98.7%); 26 of 30 and 18 of 20 (19) |
 | clock insertion (mean arrival at the registers, SS) and skew | none; given to the chip | 249.5 ps (182.4), skew 16.9 ps (9.2) | 516.9 ps (425.7), skew 30.9 ps (22.7); `reg_clk` 77.7 ps (71.3) |
 | placed cells (planned) | tile 20,000, top 14,000 | 10,884 (10,590) | 32,473 of its own (26,750) |
@@ -79,7 +79,9 @@ In short:
 - Flat hold is +4.0 ps in mode shift at the fast corner.
 - The tile's own mutant check caught 26 of 30 and 15 of 20, at most one above its bars. The
   survivors change only when a gate opens, or drop the tile's reset (design review, cases E6 to E11).
-- The drc deck ran on 188 of the top's 940 windows, the sign-off command's sample. No step estimates
+- The drc deck ran on 188 of the top's 940 windows in the release run, the sign-off command's sample,
+  and on about 373 distinct windows with three more draws on the same layout, all clean. The other
+  windows were not checked. No step estimates
   crosstalk, and coupling is half to three quarters of the wire capacitance on the longest channel
   nets.
 - Figures through the SRAMs rest on the kit's typical-only view and are estimates, and the kit
