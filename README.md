@@ -22,9 +22,9 @@ lock check compared the limits and the locked testbench), gave SIGNOFF PASS unde
 for `afs_tile` (28 checks) and `afs_top` (31 checks; lock, faults 9 of 9, record 18 of 18), passed
 the project's own checks ("signoff: 11 passed, 0 failed") and wrote every hand-off view with its
 manifest, and the top's timing views passed their check within 1.8 ps (run record Release 1.1).
-Nothing stands in `signoff/pending`. Merula-AFS release notes give
-each target's figure in both releases, every change since 1.0 and what is open, and Merula-AFS
-integration notes are the chip team's manual (both in `doc/`).
+Nothing stands in `signoff/pending`. Merula-AFS release notes give each target's figure in both
+releases, every change since 1.0 and what is open, and Merula-AFS integration notes are the chip
+team's manual (both in `doc/`).
 
 ## Targets and results
 
@@ -69,8 +69,8 @@ worst slew was 312.7 ps against the library's 320 ps), the record of coupling on
 (run record Data transition limit), and the hand-off's view check, which failed in the first release
 run because the views were timed with the router's joint timing of inputs on one signal, which
 sign-off does not use; they are now written without it (run record Release 1.1). Merula-AFS release
-notes list every open item, and the
-integration notes, section Known limitations and open items, give each with the run that shows it.
+notes list every open item, and the integration notes, section Known limitations and open items,
+give each with the run that shows it.
 In short:
 
 - The tile meets its power goal with 0.006 mW to spare on the workload and its utilization bound
@@ -81,9 +81,11 @@ In short:
   survivors change only when a gate opens, or drop the tile's reset (design review, cases E6 to E11).
 - The drc deck ran on 188 of the top's 940 windows in the release run, the sign-off command's sample,
   and on about 373 distinct windows with three more draws on the same layout, all clean. The other
-  windows were not checked. No step estimates
-  crosstalk, and coupling is half to three quarters of the wire capacitance on the longest channel
-  nets.
+  windows were not checked. No step estimates crosstalk, and coupling is half to three quarters of
+  the wire capacitance on the longest channel nets.
+- The tile's timing views, with which the top was laid out and signed off, keep the router's joint
+  timing of inputs on one signal and ask up to 14 ps more hold on some lane-sum inputs than sign-off's
+  timer would (integration notes, section Timing views).
 - Figures through the SRAMs rest on the kit's typical-only view and are estimates, and the kit
   gives the SRAM no layout.
 - The design is about 206,600 placed cells against the planned 334,000. Nothing was added to
