@@ -100,3 +100,34 @@ $(foreach config,$(wildcard flow/*/config.mk),$(eval $(call level_rules,$(notdir
 # that carry one signal as switching together, which the sign-off timer does not; the hand-off's
 # views are written as sign-off reads them.
 HANDOFF_VIEW_TIMING = $(CURDIR)/tools/view_timing.tcl
+
+# Crosstalk estimate of both routed levels in mode func with laypnr's coupling model, from the
+# sign-off command's parasitics: setup at SS and hold at FF (tools/crosstalk.tcl). A record, not a
+# check: it fails only where it cannot run.
+XT_OUT = $(BUILD_DIR)/crosstalk
+XT_THREADS ?= 4
+xt_libs = TILE_VIEWS=$(BUILD_DIR)/afs_tile/views $(call orfs,$(1)) print-$(2)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p'
+xt_sdc_afs_tile = $(CURDIR)/constraints/afs_tile.sdc
+xt_sdc_afs_top = $(CURDIR)/constraints/afs_top_func.sdc
+
+.PHONY: crosstalk-estimate
+crosstalk-estimate:
+	mkdir -p $(XT_OUT)
+	rm -f $(XT_OUT)/*.txt $(XT_OUT)/*.log $(XT_OUT)/*.failed
+	for level in afs_tile afs_top; do for corner in SLOW FAST; do \
+		case $$level in (afs_tile) sdc=$(xt_sdc_afs_tile) ;; (afs_top) sdc=$(xt_sdc_afs_top) ;; esac; \
+		( XT_LIBS="$$($(call xt_libs,$${level},$${corner}))" \
+		XT_DB=$(BUILD_DIR)/$$level/orfs/results/asap7/$$level/base/6_final.odb XT_SDC=$$sdc \
+		XT_SPEF=$(abspath $(SIGNOFF_OUT))/$$level/parasitics/SS.spef XT_LABEL="$$level $$corner" \
+		XT_OUT=$(XT_OUT)/$$level.$$corner TIMING_MODE=func \
+		$(OPENROAD_EXE) -threads $(XT_THREADS) -exit $(CURDIR)/tools/crosstalk.tcl \
+		> $(XT_OUT)/$$level.$$corner.log 2>&1 || touch $(XT_OUT)/$$level.$$corner.failed ) & \
+	done; done; \
+	wait; \
+	status=0; \
+	for level in afs_tile afs_top; do for corner in SLOW FAST; do \
+		if [ -e $(XT_OUT)/$$level.$$corner.failed ] || [ ! -s $(XT_OUT)/$$level.$$corner.txt ]; then \
+			status=1; echo "CROSSTALK FAIL: $$level at $$corner:"; tail -n 3 $(XT_OUT)/$$level.$$corner.log; \
+		else cat $(XT_OUT)/$$level.$$corner.txt; fi; \
+	done; done; \
+	exit $$status
