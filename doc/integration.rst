@@ -744,9 +744,13 @@ release 1.0 is recorded in the run record Release 1.0.
        release layout passed, and the four draws together covered about 373 distinct windows (run
        record Release 1.1). Windows that no draw took were not checked.
    * - crosstalk
-     - No step checks crosstalk. The layout tool's buffering against it is switched off at the top
-       (run record Cells added to afs_top by placement, clock tree and repair). The 150 ps transition
-       limit leaves room for it, but no step estimates how much it takes.
+     - No sign-off step checks crosstalk. The layout tool's buffering against it is switched off at
+       the top (run record Cells added to afs_top by placement, clock tree and repair). The router's
+       coupling model (``make crosstalk-estimate``) puts the top at -110.6 ps of setup at SS and
+       -28.8 ps of hold at FF, and the tile at -23.6 ps of setup at SS, where the same timer reads
+       +48.1, +8.9 and +19.0 ps without it (run record Data transition limit, section Crosstalk
+       estimate). The estimate is one tool's and no sign-off figure, but the layouts hold no room for
+       crosstalk of that size.
    * - power
      - The workload power comes from an activity run without cell delays, so glitch power is left
        out (release run, sign-off of both levels, power check).

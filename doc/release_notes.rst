@@ -13,8 +13,9 @@ Release 1.1 cuts the power of release 1.0 by a quarter with enable-driven clock 
 and in the top, and changes no function, no port and no cycle of latency. It also holds every data
 transition of both levels to 150 ps. Release 1.1 is the commit that holds these notes. Its RTL,
 constraints, flow and checks are those of commit 9192588. The commits after that one change only
-documents, run records, the layout pictures and ``make gating-shares``, whose probe of the top's gates
-neither ``make signoff`` nor ``make ci`` runs. Release 1.0 is commit 35455b8, and stays buildable
+documents, run records, the layout pictures and two record targets that neither ``make signoff`` nor
+``make ci`` runs: the probe of the top's gates in ``make gating-shares``, and
+``make crosstalk-estimate``. Release 1.0 is commit 35455b8, and stays buildable
 from it.
 
 Sign-off
@@ -198,9 +199,11 @@ chip.
        y0 = 0, windows with gaps, and a tile whose gates are held shut
    * - power goals in both sign-off configurations
      - the release's targets, judged by sign-off
-   * - ``make power-groups``, ``make coupling-ratio``, ``make gating-shares``
+   * - ``make power-groups``, ``make coupling-ratio``, ``make gating-shares``,
+       ``make crosstalk-estimate``
      - the records of power by group, coupling on the channel nets and the workload's shares, with
-       the enable share of each of the top's gates
+       the enable share of each of the top's gates, and an estimate of crosstalk, which no step
+       had made
    * - hand-off: the top's timing views written with the router's joint timing of inputs on one
        signal off, and the view check's status kept by ``make handoff``
      - the first release run's views asked up to 10.6 ps more hold than sign-off's timer finds, and
@@ -225,8 +228,13 @@ Open and not run
   (Merula-AFS design review, cases E6 to E11). The top's check caught 26 of 30 and 18 of 20.
 - The drc deck ran on 188 of the top's 940 windows, the sign-off command's sample. Three more draws
   of 188 windows on the release layout (``--seed`` 2, 3 and 4) passed, and the four draws together
-  covered about 373 distinct windows (run record Release 1.1); the others were not checked. No step estimates crosstalk, and coupling is half to three quarters of the
-  wire capacitance on most of the ten longest channel nets (run record Data transition limit).
+  covered about 373 distinct windows (run record Release 1.1); the others were not checked.
+- No sign-off step checks crosstalk, and coupling is half to three quarters of the wire capacitance
+  on most of the ten longest channel nets. The router's coupling model puts the top at -110.6 ps of
+  setup at SS (316 ends) and -28.8 ps of hold at FF (133 ends), and the tile at -23.6 ps of setup,
+  against +48.1, +8.9 and +19.0 ps without it (``make crosstalk-estimate``; run record Data
+  transition limit). That is one tool's estimate, not a sign-off figure; no crosstalk-aware repair,
+  spacing or shielding was run.
 - Figures through the SRAMs rest on the kit's typical-only view, derated by 10%, and are estimates.
 - The tile's timing views, with which the top was laid out and signed off and which the hand-off
   delivers, keep the router's joint timing of inputs on one signal. At table corners they ask up to

@@ -358,6 +358,12 @@ below was rejected with exit 2, except the last, which no check catches.
      - ``make gating-shares TOP_GATES=21``
      - ``SHARES FAIL: 20 of the top's 21 gates counted``, exit 2
      - the one run
+   * - crosstalk estimate
+     - a sign-off output folder that does not exist, so no parasitics
+     - ``make crosstalk-estimate SIGNOFF_OUT=build/none``
+     - ``crosstalk estimate: cannot read .../build/none/afs_tile/parasitics/SS.spef``,
+       ``CROSSTALK FAIL: afs_tile at SLOW``, exit 2
+     - all four runs
    * - none
      - ``rtl/afs_tile.sv`` with the wake-up term taken out of ``history_start``
      - ``make check-gating``

@@ -256,5 +256,47 @@ channel nets:
      - 0.47
 
 Repair to the limit broke the long broadcast nets with buffers, so the longest channel net is now
-88 um. Coupling is still half to three quarters of the wire capacitance on most of them. No step
-estimates the delay or noise that it adds, which stays open.
+88 um. Coupling is still half to three quarters of the wire capacitance on most of them.
+
+Crosstalk estimate
+------------------
+
+Neither sign-off nor OpenSTA times crosstalk. ``make crosstalk-estimate`` (``tools/README.rst``)
+reads both routed levels of the release run of 9192588 with the router's coupling model, which moves
+a late edge later and an early edge earlier by the net's share of coupling capacitance and by the
+neighbours whose timing windows meet it. Each level is timed alone (the top with its tile views), in
+mode ``func``, from the sign-off command's parasitics, with the model off (coupling 1) and on
+(coupling 2) and the router's other sign-off factors neutral. Run on 2026-12-26 in the clone of the
+release run::
+
+    afs_tile SLOW coupling 1 setup 19.0 ps (0 ends below 0) hold 19.8 ps (0 ends below 0)
+    afs_tile SLOW coupling 2 setup -23.6 ps (21 ends below 0) hold -4.4 ps (8 ends below 0)
+    afs_tile FAST coupling 1 setup 107.6 ps (0 ends below 0) hold 10.0 ps (0 ends below 0)
+    afs_tile FAST coupling 2 setup 89.7 ps (0 ends below 0) hold 6.0 ps (0 ends below 0)
+    afs_top SLOW coupling 1 setup 48.1 ps (0 ends below 0) hold 28.3 ps (0 ends below 0)
+    afs_top SLOW coupling 2 setup -110.6 ps (316 ends below 0) hold -32.3 ps (35 ends below 0)
+    afs_top FAST coupling 1 setup 221.9 ps (0 ends below 0) hold 8.9 ps (0 ends below 0)
+    afs_top FAST coupling 2 setup 198.1 ps (0 ends below 0) hold -28.8 ps (133 ends below 0)
+
+Without the model the router's timer agrees with sign-off on the top (+48.1 against +47.1 ps setup,
++8.9 against +8.1 ps hold) and on the tile's hold (+10.0 ps). The tile's setup reads +19.0 ps there
+against sign-off's +36.3 ps, on the output budget of ``scan_out[1]`` in mode ``func``; the cause of
+that difference was not looked into.
+
+With the model both levels miss setup at SS and the top misses hold at FF:
+
+* The top's worst setup path, from ``u_pixel_input.valid_q`` to ``u_span_control.row_q[1]``, arrives
+  at 1,161.3 ps without the model and at 1,471.5 ps with it, 310 ps later over a launch clock path of
+  eleven buffers and 20 data stages; its required time moves 12 ps. That path has +187.7 ps without
+  the model, so the model's push, not the design's slowest path, sets the figure.
+* The top's worst hold paths at SS run from the ``pd_data`` inputs to the tracker's ``sample``
+  registers: with the model the four inverters on ``pd_data[3]`` take 2 to 7 ps each.
+* In the tile the worst setup path runs from ``u_fir.hist_pixels[140]`` to
+  ``u_fir.gen_coef[7].preadd_sum[13]``, and the worst hold from ``beat_data[6]`` to ``hist_beat[6]``
+  at SS.
+
+This is one tool's estimate and no sign-off figure: it assumes the neighbours' timing windows from
+the router's own analysis, and the kit gives no noise data to check it against. It shows that the
+layouts hold no room for crosstalk of that size. A release that must hold it would time and repair
+with the coupling model on through the flow, or space and shield the long channel nets; neither was
+run, and the item stays open.

@@ -12,8 +12,8 @@ sixteen times, and the control top `afs_top` with four `fakeram_256x64` SRAMs.
 
 **Release 1.1 is the commit that holds this README.** Its RTL, constraints, flow and checks are
 those of commit 9192588. The commits after that one change only documents, run records, the layout
-pictures and `make gating-shares`, whose probe of the top's gates neither `make signoff` nor
-`make ci` runs. Release 1.0 is commit 35455b8, and builds as before from it. Release 1.1 cuts the
+pictures and two record targets that neither `make signoff` nor `make ci` runs: the probe of the
+top's gates in `make gating-shares`, and `make crosstalk-estimate`. Release 1.0 is commit 35455b8, and builds as before from it. Release 1.1 cuts the
 power on the workload from 4.93 to 3.69 mW a tile and from 114.3 to 87.2 mW for the chip with
 enable-driven clock gates in the tile and the top, holds every data transition of both levels to
 150 ps, and changes no function, port or cycle of latency. The release run, `make signoff` and then
@@ -81,8 +81,12 @@ In short:
   survivors change only when a gate opens, or drop the tile's reset (design review, cases E6 to E11).
 - The drc deck ran on 188 of the top's 940 windows in the release run, the sign-off command's sample,
   and on about 373 distinct windows with three more draws on the same layout, all clean. The other
-  windows were not checked. No step estimates crosstalk, and coupling is half to three quarters of
-  the wire capacitance on the longest channel nets.
+  windows were not checked.
+- No sign-off step checks crosstalk. The router's coupling model (`make crosstalk-estimate`) puts the
+  top at -110.6 ps of setup at SS and -28.8 ps of hold at FF, and the tile at -23.6 ps of setup, where
+  the same timer reads +48.1, +8.9 and +19.0 ps without it (run record Data transition limit). It is
+  one tool's estimate and no sign-off figure, but the layouts leave no room for crosstalk of that
+  size, and no crosstalk-aware repair was run.
 - The tile's timing views, with which the top was laid out and signed off, keep the router's joint
   timing of inputs on one signal and ask up to 14 ps more hold on some lane-sum inputs than sign-off's
   timer would (integration notes, section Timing views).
@@ -143,12 +147,13 @@ a change that moves them. Single levels and stages are built with `make afs_tile
 `make afs_top-<stage>` (see `tools/README.rst`). After `make signoff`, `make handoff` writes the
 hand-off views of both levels to `build/handoff` (GDS, abstracts, Liberty at three corners,
 netlists with scan, parasitics, constraints of each mode, scan chain and pin lists), checks the
-top's timing views against the routed top's port timing and writes a manifest (Merula-AFS
+top's timing views against the routed top's port timing (failing beyond 5 ps) and writes a manifest (Merula-AFS
 integration notes, section Views). `make gating-shares` prints the share of the testbench's
 workload run in which the band clock and each clock gate of one tile are open, and in which the
 enable of each of the top's clock gates is high, `make power-groups`
-splits each level's sign-off power by kind of cell and register group, and `make coupling-ratio`
-gives the coupling share of the top's ten longest channel nets. `build/` holds every
+splits each level's sign-off power by kind of cell and register group, `make coupling-ratio`
+gives the coupling share of the top's ten longest channel nets, and `make crosstalk-estimate` times
+both routed levels with the router's coupling model on and off. `build/` holds every
 result and is never committed.
 
 The project needs the installed `signoff` command (the sign-off judge of this machine, configured
