@@ -109,7 +109,7 @@ not the cause (timed in OpenSTA without it, the figures did not move), nor were 
 one session, since each view is written in a session of its own.
 
 Fix. ``make handoff`` now writes the top's views with the router's joint timing of such inputs off
-(``HANDOFF_VIEW_TIMING``, see ``tools/README.rst``), and the view check's status ends the recipe.
+(``HANDOFF_VIEW_TIMING``; Tools, section Files), and the view check's status ends the recipe.
 With those views the largest difference was 1.8 ps on the layouts of f913c3c, and with a tolerance
 of 1 ps the recipe failed with exit 2 (``make handoff VIEW_CHECK_TOLERANCE=1``), as a failed check
 must. The tile's views stay those that the top was laid out and signed off with: the router's timer

@@ -261,7 +261,7 @@ Repair to the limit broke the long broadcast nets with buffers, so the longest c
 Crosstalk estimate
 ------------------
 
-Neither sign-off nor OpenSTA times crosstalk. ``make crosstalk-estimate`` (``tools/README.rst``)
+Neither sign-off nor OpenSTA times crosstalk. ``make crosstalk-estimate`` (Tools, section Files)
 reads both routed levels of the release run of 9192588 with the router's coupling model, which moves
 a late edge later and an early edge earlier by the net's share of coupling capacitance and by the
 neighbours whose timing windows meet it. Each level is timed alone (the top with its tile views), in
