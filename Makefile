@@ -152,6 +152,44 @@ afs_top_SIGNOFF_DEF = $(shell sed -n 's/^def = "\(.*\)"$$/\1/p' signoff/afs_top.
 coupling-ratio:
 	$(PYTHON) scripts/coupling_ratio.py $(call signoff_spef,afs_top) $(afs_top_SIGNOFF_DEF)
 
+# Static crosstalk bounds of both routed levels, each timed alone in mode func, from the sign-off
+# command's parasitics with every coupling capacitor grounded at a Miller factor (scripts/miller_spef.py):
+# 1 as extracted, 2 for setup at the slow corner, 0 for hold at the fast corner. A record, not a
+# check: it fails only where it cannot run.
+BOUNDS_OUT = $(BUILD_DIR)/crosstalk_bounds
+bounds_runs = afs_tile:SLOW:1 afs_tile:SLOW:2 afs_tile:FAST:1 afs_tile:FAST:0 \
+	afs_top:SLOW:1 afs_top:SLOW:2 afs_top:FAST:1 afs_top:FAST:0
+
+.PHONY: crosstalk-bounds
+crosstalk-bounds:
+	@$(signoff_spef_test)
+	mkdir -p $(BOUNDS_OUT)
+	rm -f $(BOUNDS_OUT)/*
+	for level in afs_tile afs_top; do for factor in 0 1 2; do \
+		$(PYTHON) scripts/miller_spef.py $(SIGNOFF_OUT)/$$level/parasitics/SS.spef \
+			$(BOUNDS_OUT)/$$level.miller$$factor.spef $$factor || exit 1; \
+	done; done
+	for run in $(bounds_runs); do \
+		IFS=: read level corner factor <<< "$$run"; \
+		case $$level in (afs_tile) sdc=constraints/afs_tile.sdc ;; (*) sdc=constraints/afs_top_func.sdc ;; esac; \
+		( LIB_FILES="$$(TILE_VIEWS=$(BUILD_DIR)/afs_tile/views $(call orfs,$${level}) print-$${corner}_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')" \
+		NETLIST=$(BUILD_DIR)/$$level/orfs/results/asap7/$$level/base/6_final.v DESIGN=$$level \
+		SPEF=$(BOUNDS_OUT)/$$level.miller$$factor.spef MODE_SDC=$$sdc TIMING_MODE=func \
+		LABEL="$$level $$corner Miller $$factor" \
+		$(STA) -no_splash -threads 1 -exit flow/scripts/miller_timing.tcl > $(BOUNDS_OUT)/$$level.$$corner.$$factor.log 2>&1 \
+		|| touch $(BOUNDS_OUT)/$$level.$$corner.$$factor.failed ) & \
+	done; \
+	wait; \
+	status=0; \
+	for run in $(bounds_runs); do \
+		IFS=: read level corner factor <<< "$$run"; \
+		log=$(BOUNDS_OUT)/$$level.$$corner.$$factor.log; \
+		if [ -e $(BOUNDS_OUT)/$$level.$$corner.$$factor.failed ] || ! grep -q "^$$level $$corner Miller $$factor setup" $$log; then \
+			status=1; echo "BOUNDS FAIL: $$level $$corner Miller $$factor:"; tail -n 3 $$log; \
+		else grep "^$$level $$corner Miller $$factor setup" $$log; fi; \
+	done; \
+	exit $$status
+
 # top through detailed placement for CI, on views of the CI tile
 # The gaps between tiles are kept free only once cells are legalized, so the top goes one step past global placement.
 ci_tile_views = $(CI_BUILD)/afs_tile/views
