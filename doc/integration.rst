@@ -745,12 +745,14 @@ release 1.0 is recorded in the run record Release 1.0.
        record Release 1.1). Windows that no draw took were not checked.
    * - crosstalk
      - No sign-off step checks crosstalk. The layout tool's buffering against it is switched off at
-       the top (run record Cells added to afs_top by placement, clock tree and repair). The router's
-       coupling model (``make crosstalk-estimate``) puts the top at -110.6 ps of setup at SS and
-       -28.8 ps of hold at FF, and the tile at -23.6 ps of setup at SS, where the same timer reads
-       +48.1, +8.9 and +19.0 ps without it (run record Data transition limit, section Crosstalk
-       estimate). The estimate is one tool's and no sign-off figure, but the layouts hold no room for
-       crosstalk of that size.
+       the top (run record Cells added to afs_top by placement, clock tree and repair). With every
+       coupling capacitor doubled the top misses setup at SS by 58.4 ps on 20 inputs of the lane-3
+       tiles fed by the broadcast unit, and with none hold at FF by 0.6 ps at ``u_sram_b3``'s
+       ``wd_in[59]``; the tile keeps +1.2 ps (``make crosstalk-bounds``). The router's coupling
+       model reads -110.6 ps of setup and -28.8 ps of hold at the top
+       (``make crosstalk-estimate``). Neither is a sign-off figure, but the channel nets to the lane-3 tiles
+       hold no room for crosstalk (run record Data transition limit, section Crosstalk estimate). A
+       chip that routes over the block adds its own coupling to the block's pins.
    * - power
      - The workload power comes from an activity run without cell delays, so glitch power is left
        out (release run, sign-off of both levels, power check).

@@ -13,9 +13,9 @@ Release 1.1 cuts the power of release 1.0 by a quarter with enable-driven clock 
 and in the top, and changes no function, no port and no cycle of latency. It also holds every data
 transition of both levels to 150 ps. Release 1.1 is the commit that holds these notes. Its RTL,
 constraints, flow and checks are those of commit 9192588. The commits after that one change only
-documents, run records, the layout pictures and two record targets that neither ``make signoff`` nor
-``make ci`` runs: the probe of the top's gates in ``make gating-shares``, and
-``make crosstalk-estimate``. Release 1.0 is commit 35455b8, and stays buildable
+documents, run records, the layout pictures and three record targets that neither ``make signoff``
+nor ``make ci`` runs: the probe of the top's gates in ``make gating-shares``,
+``make crosstalk-estimate`` and ``make crosstalk-bounds``. Release 1.0 is commit 35455b8, and stays buildable
 from it.
 
 Sign-off
@@ -200,7 +200,7 @@ chip.
    * - power goals in both sign-off configurations
      - the release's targets, judged by sign-off
    * - ``make power-groups``, ``make coupling-ratio``, ``make gating-shares``,
-       ``make crosstalk-estimate``
+       ``make crosstalk-estimate``, ``make crosstalk-bounds``
      - the records of power by group, coupling on the channel nets and the workload's shares, with
        the enable share of each of the top's gates, and an estimate of crosstalk, which no step
        had made
@@ -230,11 +230,13 @@ Open and not run
   of 188 windows on the release layout (``--seed`` 2, 3 and 4) passed, and the four draws together
   covered about 373 distinct windows (run record Release 1.1); the others were not checked.
 - No sign-off step checks crosstalk, and coupling is half to three quarters of the wire capacitance
-  on most of the ten longest channel nets. The router's coupling model puts the top at -110.6 ps of
-  setup at SS (316 ends) and -28.8 ps of hold at FF (133 ends), and the tile at -23.6 ps of setup,
-  against +48.1, +8.9 and +19.0 ps without it (``make crosstalk-estimate``; run record Data
-  transition limit). That is one tool's estimate, not a sign-off figure; no crosstalk-aware repair,
-  spacing or shielding was run.
+  on most of the ten longest channel nets. With every coupling capacitor doubled the top misses setup
+  at SS by 58.4 ps on 20 inputs of the lane-3 tiles fed by the broadcast unit, and with none hold at
+  FF by 0.6 ps at one SRAM input; the tile keeps +1.2 ps of setup (``make crosstalk-bounds``, in
+  OpenSTA). The router's coupling model reads -110.6 ps of setup at SS (316 ends) and -28.8 ps of hold
+  at FF (133 ends) at the top, and -23.6 ps of setup in the tile (``make crosstalk-estimate``). These
+  are bounds and estimates, not sign-off figures; no crosstalk-aware repair, spacing or shielding was
+  run (run record Data transition limit).
 - Figures through the SRAMs rest on the kit's typical-only view, derated by 10%, and are estimates.
 - The tile's timing views, with which the top was laid out and signed off and which the hand-off
   delivers, keep the router's joint timing of inputs on one signal. At table corners they ask up to

@@ -364,6 +364,16 @@ below was rejected with exit 2, except the last, which no check catches.
      - ``crosstalk estimate: cannot read .../build/none/afs_tile/parasitics/SS.spef``,
        ``CROSSTALK FAIL: afs_tile at SLOW``, exit 2
      - all four runs
+   * - crosstalk bounds
+     - a sign-off output folder that does not exist
+     - ``make crosstalk-bounds SIGNOFF_OUT=build/none``
+     - ``no build/none/afs_tile/parasitics/SS.spef: the sign-off of both levels comes first``, exit 2
+     - none run
+   * - Miller copy of a SPEF
+     - the tile's sign-off SPEF without its four-field capacitor and resistor lines, and an empty file
+     - ``python3 scripts/miller_spef.py``
+     - ``MILLER FAIL: ... holds no coupling capacitor`` and ``MILLER FAIL: ... holds no net``, exit 2
+     - both runs
    * - none
      - ``rtl/afs_tile.sv`` with the wake-up term taken out of ``history_start``
      - ``make check-gating``

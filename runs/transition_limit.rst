@@ -296,7 +296,37 @@ With the model both levels miss setup at SS and the top misses hold at FF:
   at SS.
 
 This is one tool's estimate and no sign-off figure: it assumes the neighbours' timing windows from
-the router's own analysis, and the kit gives no noise data to check it against. It shows that the
-layouts hold no room for crosstalk of that size. A release that must hold it would time and repair
-with the coupling model on through the flow, or space and shield the long channel nets; neither was
-run, and the item stays open.
+the router's own analysis, and the kit gives no noise data to check it against.
+
+Static bounds in OpenSTA
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make crosstalk-bounds`` gives bounds that need no crosstalk model: ``scripts/miller_spef.py``
+grounds every coupling capacitor of sign-off's parasitics at its own net's node, times a Miller
+factor, and OpenSTA times each level alone in mode ``func`` from that copy. Factor 1 is the layout as
+extracted, 2 has every neighbour switch against each net at once (the late bound, at SS), and 0 has
+every neighbour switch with it (the early bound, at FF). Run on 2026-12-26 on the release run's
+layouts, in the clone of that run::
+
+    afs_tile SLOW Miller 1 setup 36.3 ps (0 ends below 0) hold 19.8 ps (0 ends below 0)
+    afs_tile SLOW Miller 2 setup 1.2 ps (0 ends below 0) hold 15.1 ps (0 ends below 0)
+    afs_tile FAST Miller 1 setup 115.9 ps (0 ends below 0) hold 10.0 ps (0 ends below 0)
+    afs_tile FAST Miller 0 setup 118.6 ps (0 ends below 0) hold 8.1 ps (0 ends below 0)
+    afs_top SLOW Miller 1 setup 47.1 ps (0 ends below 0) hold 26.1 ps (0 ends below 0)
+    afs_top SLOW Miller 2 setup -58.4 ps (20 ends below 0) hold 25.5 ps (0 ends below 0)
+    afs_top FAST Miller 1 setup 223.5 ps (0 ends below 0) hold 8.1 ps (0 ends below 0)
+    afs_top FAST Miller 0 setup 227.4 ps (0 ends below 0) hold -0.6 ps (1 ends below 0)
+
+Factor 1 gives sign-off's figures at both levels, so the copies lose nothing else. The tile meets
+both bounds, setup with 1.2 ps. The top's 20 setup ends below 0 at factor 2 are all inputs of the
+lane-3 tiles fed by the broadcast unit across the die (``beat_data``, ``cfg_data``,
+``cfg_address``, ``beat_in_span``), the long channel nets of the coupling table above; the worst is
+``u_broadcast.channel_data[84]`` to ``u_tile_r0_l3/beat_data[28]`` at -58.4 ps. Its one hold end at
+factor 0 is ``u_record_b3.memory_write_data[59]`` to the SRAM's ``wd_in[59]`` at -0.6 ps.
+
+The bounds take every neighbour as switching at the worst moment, and real crosstalk lies between
+factor 1 and them. The router's model reads beyond them (-110.6 against -58.4 ps at the top); why was
+not looked into. Both say that the
+top's channel nets to the lane-3 tiles hold no room for crosstalk. A release that must hold it would
+repair with crosstalk in the timing, or space and shield those nets; neither was run, and the item
+stays open.

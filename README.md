@@ -12,8 +12,8 @@ sixteen times, and the control top `afs_top` with four `fakeram_256x64` SRAMs.
 
 **Release 1.1 is the commit that holds this README.** Its RTL, constraints, flow and checks are
 those of commit 9192588. The commits after that one change only documents, run records, the layout
-pictures and two record targets that neither `make signoff` nor `make ci` runs: the probe of the
-top's gates in `make gating-shares`, and `make crosstalk-estimate`. Release 1.0 is commit 35455b8, and builds as before from it. Release 1.1 cuts the
+pictures and three record targets that neither `make signoff` nor `make ci` runs: the probe of the
+top's gates in `make gating-shares`, `make crosstalk-estimate` and `make crosstalk-bounds`. Release 1.0 is commit 35455b8, and builds as before from it. Release 1.1 cuts the
 power on the workload from 4.93 to 3.69 mW a tile and from 114.3 to 87.2 mW for the chip with
 enable-driven clock gates in the tile and the top, holds every data transition of both levels to
 150 ps, and changes no function, port or cycle of latency. The release run, `make signoff` and then
@@ -82,11 +82,13 @@ In short:
 - The drc deck ran on 188 of the top's 940 windows in the release run, the sign-off command's sample,
   and on about 373 distinct windows with three more draws on the same layout, all clean. The other
   windows were not checked.
-- No sign-off step checks crosstalk. The router's coupling model (`make crosstalk-estimate`) puts the
-  top at -110.6 ps of setup at SS and -28.8 ps of hold at FF, and the tile at -23.6 ps of setup, where
-  the same timer reads +48.1, +8.9 and +19.0 ps without it (run record Data transition limit). It is
-  one tool's estimate and no sign-off figure, but the layouts leave no room for crosstalk of that
-  size, and no crosstalk-aware repair was run.
+- No sign-off step checks crosstalk. With every coupling capacitor doubled (`make crosstalk-bounds`,
+  OpenSTA) the top misses setup at SS by 58.4 ps on 20 inputs of the lane-3 tiles fed across the die
+  by the broadcast unit, and hold at FF by 0.6 ps at one SRAM input; the tile keeps +1.2 ps of setup.
+  The router's coupling model (`make crosstalk-estimate`) reads -110.6 ps of setup and -28.8 ps of
+  hold at the top. Neither is a sign-off figure, and real crosstalk lies below the static bound, but
+  the top's long channel nets hold no room for it, and no crosstalk-aware repair was run (run record
+  Data transition limit).
 - The tile's timing views, with which the top was laid out and signed off, keep the router's joint
   timing of inputs on one signal and ask up to 14 ps more hold on some lane-sum inputs than sign-off's
   timer would (integration notes, section Timing views).
@@ -116,7 +118,7 @@ core.
 | `flow/` | flow settings of each level and the floorplan, power, scan, clock and repair hooks |
 | `signoff/` | sign-off configuration of each level, the locked limits, `pending` |
 | `designs/` | design descriptions for the sign-off command |
-| `scripts/` | the project's own checks (floorplan and scan targets, slice report, SLVT share, scan chains, bump sources, the timing views against the layout, the hand-off manifest), the pin list, the table of added cells and the generator of the release 1.0 reference RTL |
+| `scripts/` | the project's own checks (floorplan and scan targets, slice report, SLVT share, scan chains, bump sources, the timing views against the layout, the hand-off manifest), the pin list, the table of added cells, the Miller copies of a SPEF and the generator of the release 1.0 reference RTL |
 | `runs/` | table of runs, run records and the recorded sign-off figures |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
@@ -152,8 +154,9 @@ integration notes, section Views). `make gating-shares` prints the share of the 
 workload run in which the band clock and each clock gate of one tile are open, and in which the
 enable of each of the top's clock gates is high, `make power-groups`
 splits each level's sign-off power by kind of cell and register group, `make coupling-ratio`
-gives the coupling share of the top's ten longest channel nets, and `make crosstalk-estimate` times
-both routed levels with the router's coupling model on and off. `build/` holds every
+gives the coupling share of the top's ten longest channel nets, `make crosstalk-estimate` times
+both routed levels with the router's coupling model on and off, and `make crosstalk-bounds` times
+them in OpenSTA with the coupling capacitors grounded at Miller factors 0, 1 and 2. `build/` holds every
 result and is never committed.
 
 The project needs the installed `signoff` command (the sign-off judge of this machine, configured
