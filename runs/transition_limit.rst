@@ -321,7 +321,10 @@ Factor 1 gives sign-off's figures at both levels, so the copies lose nothing els
 both bounds, setup with 1.2 ps. The top's 20 setup ends below 0 at factor 2 are all inputs of the
 lane-3 tiles fed by the broadcast unit across the die (``beat_data``, ``cfg_data``,
 ``cfg_address``, ``beat_in_span``), the long channel nets of the coupling table above; the worst is
-``u_broadcast.channel_data[84]`` to ``u_tile_r0_l3/beat_data[28]`` at -58.4 ps. Its one hold end at
+``u_broadcast.channel_data[84]`` to ``u_tile_r0_l3/beat_data[28]`` at -58.4 ps: a chain of ten
+inverters and buffers of sizes 1 to 5 across the channel, whose stages take 545 ps at factor 1 and
+757 ps at factor 2, while the doubled coupling of the clock nets also moves the launch 46.5 ps later
+than the capture's 34.8 ps. Its one hold end at
 factor 0 is ``u_record_b3.memory_write_data[59]`` to the SRAM's ``wd_in[59]`` at -0.6 ps.
 
 The bounds take every neighbour as switching at the worst moment, and real crosstalk lies between
