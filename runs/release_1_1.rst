@@ -123,4 +123,5 @@ CI
 CI on a clean clone of 01a9aad (the release commit and the two commits of the probe of the top's
 gate shares) with an empty home folder and ``SIGNOFF_THREADS=4`` printed ``ci: 10 passed, 0 failed``
 in 32 minutes, from 18:50 to 19:21 UTC, beside the release run. CI on a clean clone of 0085cd3, after
-the crosstalk estimate, printed the same in 30 minutes (20:59 to 21:29 UTC).
+the crosstalk estimate, printed the same in 30 minutes (20:59 to 21:29 UTC), and so did CI on a clean
+clone of 5f22370, after the crosstalk bounds (21:36 to 22:06 UTC).

@@ -132,7 +132,7 @@ sign-off command, the
 tile through global placement with its flow checks and the equivalence proof of the placed netlist,
 the top through detailed placement on views of that tile, the floorplan and scan check of both
 placed levels, and the early sign-off run of each level. It took 30 minutes on a clean clone of
-0085cd3 with an empty home folder and `SIGNOFF_THREADS=4` ("ci: 10 passed, 0 failed"), 20 of them
+5f22370 with an empty home folder and `SIGNOFF_THREADS=4` ("ci: 10 passed, 0 failed"), 20 of them
 in the testbench's mutants.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command with `--release` on the tile
