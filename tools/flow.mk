@@ -84,6 +84,7 @@ $(1)-views: $(1)-$(VIEW_TARGET)
 		libs=`$$(call orfs,$(1)) print-$$$$(echo $$$$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p'`; \
 		LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_LIBS="$$$$libs" VIEW_DIR=$(BUILD_DIR)/$(1)/views \
 		VIEW_DB=$$($(1)_RESULTS)/$(VIEW_SOURCE) LEVEL_SDC=$$($(1)_SDC) PLATFORM_DIR=$(ASAP7_DIR) \
+		VIEW_TIMING_TCL=$$(HANDOFF_VIEW_TIMING) \
 		$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit $(CURDIR)/flow/scripts/views.tcl \
 		> $(BUILD_DIR)/$(1)/views/$$$$corner.log 2>&1 || exit 1; \
 	done
@@ -96,9 +97,9 @@ VIEW_TARGET ?= finish
 
 $(foreach config,$(wildcard flow/*/config.mk),$(eval $(call level_rules,$(notdir $(patsubst %/,%,$(dir $(config)))))))
 
-# Timer settings for the top's hand-off views (make handoff). The router times the inputs of a gate
-# that carry one signal as switching together, which the sign-off timer does not; the hand-off's
-# views are written as sign-off reads them.
+# Timer settings for every timing view, the tile's and the top's hand-off views. The router times
+# the inputs of a gate that carry one signal as switching together, which the sign-off timer does
+# not; the views are written as sign-off reads them.
 HANDOFF_VIEW_TIMING = $(CURDIR)/tools/view_timing.tcl
 
 # Crosstalk estimate of both routed levels in mode func with laypnr's coupling model, from the
