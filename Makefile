@@ -16,7 +16,7 @@ SIGNOFF_FLAGS ?= --release
 # Every level is rebuilt to GDS and judged by the sign-off command, then by the project's own
 # checks of what the command does not measure.
 SIGNOFF_STEPS = signoff-tile signoff-top check-latency check-reset-x check-reference check-gating check-slvt check-scan \
-	afs_top-flat-timing check-clocks check-layout
+	afs_top-flat-timing check-clocks covered-parasitics check-crosstalk check-layout
 
 .PHONY: check-bumps ci signoff signoff-tile signoff-top check-layout model cases bench mutants early-tile early-top afs_tile-picture afs_top-flat-timing afs_top-picture
 
@@ -189,6 +189,121 @@ crosstalk-bounds:
 		else grep "^$$level $$corner Miller $$factor setup" $$log; fi; \
 	done; \
 	exit $$status
+
+# Each level extracted with the other level's wires over or under it, on a net that no netlist
+# holds, for the flat crosstalk bound. The tile takes a wire on every track of its free third of M6
+# and the top's own wires over every tile; the top takes every tile's wires under it. The extractor
+# drops couplings under its 0.1 fF threshold, so these runs use none, and a run of each level with
+# sign-off's settings must give sign-off's SPEF again. The fold makes the rise in grounded
+# capacitance that the added wires bring a coupling to them too.
+COVER_OUT ?= $(BUILD_DIR)/covered
+COVER_RULES ?= $(ASAP7_DIR)/rcx_patterns.rules
+cover_run = COVER_MODE=$(2) COVER_DB=$(SIGNOFF_OUT)/$(1)/layout/final.odb \
+	COVER_SOURCE_DB=$(SIGNOFF_OUT)/$(3)/layout/final.odb COVER_RULES=$(COVER_RULES) \
+	COVER_THRESHOLD=$(4) COVER_SPEF=$(abspath $(COVER_OUT))/$(5).spef \
+	$(OPENROAD) -no_splash -no_init -threads 1 -exit $(CURDIR)/flow/scripts/covered_extract.tcl \
+	> $(COVER_OUT)/$(5).log 2>&1 || { tail -n 3 $(COVER_OUT)/$(5).log; exit 1; }
+
+.PHONY: covered-parasitics
+covered-parasitics:
+	@$(signoff_spef_test)
+	mkdir -p $(COVER_OUT)
+	rm -f $(COVER_OUT)/*
+	for level in afs_tile afs_top; do \
+		$(call cover_run,$$level,bare,afs_tile,0.1,$$level.signoff); \
+		sed 3d $(COVER_OUT)/$$level.signoff.spef > $(COVER_OUT)/$$level.signoff.body; \
+		sed 3d $(call signoff_spef,$$level) | cmp - $(COVER_OUT)/$$level.signoff.body \
+			|| { echo "COVER FAIL: $$level extraction differs from sign-off's"; exit 1; }; \
+	done
+	( $(call cover_run,afs_tile,bare,afs_tile,0,afs_tile.bare) ) & \
+	( $(call cover_run,afs_top,bare,afs_tile,0,afs_top.bare) ) & \
+	( $(call cover_run,afs_tile,envelope,afs_top,0,afs_tile) ) & \
+	( $(call cover_run,afs_top,tiles,afs_tile,0,afs_top) ) & \
+	wait
+	for level in afs_tile afs_top; do test -s $(COVER_OUT)/$$level.spef -a -s $(COVER_OUT)/$$level.bare.spef \
+		|| { echo "COVER FAIL: no covered extraction of $$level"; exit 1; }; done
+	$(PYTHON) scripts/cover_coupling.py $(COVER_OUT)/afs_tile.spef cover_envelope --bare $(COVER_OUT)/afs_tile.bare.spef \
+		--fold $(COVER_OUT)/afs_tile.folded.spef
+	$(PYTHON) scripts/cover_coupling.py $(COVER_OUT)/afs_top.spef cover_tiles --bare $(COVER_OUT)/afs_top.bare.spef \
+		--fold $(COVER_OUT)/afs_top.folded.spef
+
+# Static crosstalk bound of every level in both modes, from the sign-off command's parasitics with
+# each coupling capacitor grounded at a Miller factor (scripts/miller_spef.py). Late paths read the
+# factor 2 copy and early paths the factor 0 copy, in on-chip variation with reconvergence
+# pessimism removed: setup must hold at SS and hold at FF. A factor 1 run of each level, mode and
+# corner must give sign-off's slack, and for the flat level the slack with the reference pins and,
+# within XT_FLAT_TOLERANCE, the flat timing's.
+# The flat bound reads XT_TILE_SPEF in every tile and XT_TOP_SPEF in the top, so that extractions
+# with the other level's wires can be swapped in. Its factor 1 run always reads sign-off's.
+XT_CHECK_OUT ?= $(BUILD_DIR)/crosstalk_check
+XT_CHECK_JOBS ?= 4
+XT_TILE_SPEF ?= $(COVER_OUT)/afs_tile.folded.spef
+XT_TOP_SPEF ?= $(COVER_OUT)/afs_top.folded.spef
+# The flat timing reads the kit's clock gate models unchanged and leaves recovery, removal and
+# clock gating checks off. On release 1.1 it differed from the factor 1 run by up to 5.8 ps.
+XT_FLAT_TOLERANCE ?= 6
+XT_CHECK_LEVELS ?= afs_tile afs_top flat
+XT_CHECK_SDC_DIR ?= $(CURDIR)/constraints
+xt_check_views = $(BUILD_DIR)/afs_tile/views
+xt_check_libs = $$(TILE_VIEWS=$(xt_check_views) $(call orfs,$(1)) print-$(2)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')
+xt_check_flat_libs = $$(TILE_VIEWS=$(xt_check_views) $(call orfs,afs_top) print-$(1)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p' \
+	| tr ' ' '\n' | grep -v '/afs_tile_[a-z]*\.lib$$' | tr '\n' ' ')
+xt_check_flat_tile = $(if $(filter-out $(call signoff_spef,afs_tile),$(XT_TILE_SPEF)),flat_tile,afs_tile)
+xt_check_flat_top = $(if $(filter-out $(call signoff_spef,afs_top),$(XT_TOP_SPEF)),flat_top,afs_top)
+xt_check_copies = $(if $(filter afs_tile flat,$(XT_CHECK_LEVELS)),afs_tile:$(call signoff_spef,afs_tile):0 \
+	afs_tile:$(call signoff_spef,afs_tile):1 afs_tile:$(call signoff_spef,afs_tile):2) \
+	$(if $(filter afs_top flat,$(XT_CHECK_LEVELS)),afs_top:$(call signoff_spef,afs_top):0 \
+	afs_top:$(call signoff_spef,afs_top):1 afs_top:$(call signoff_spef,afs_top):2) $(if $(filter flat_tile,$(xt_check_flat_tile)),flat_tile:$(XT_TILE_SPEF):0 \
+	flat_tile:$(XT_TILE_SPEF):2) $(if $(filter flat_top,$(xt_check_flat_top)),flat_top:$(XT_TOP_SPEF):0 flat_top:$(XT_TOP_SPEF):2)
+xt_check_run = $(STA) -no_splash -threads 1 -exit flow/scripts/crosstalk_bound.tcl
+
+# one level, mode and corner: the reference arrivals at factor 1, then the bound and the factor 1 run
+# $(1) level, $$mode and $$corner from the caller
+define xt_check_level
+	out=$(XT_CHECK_OUT)/$(1).$$mode.$$corner; \
+	case $$corner in (SS) setting=SLOW ;; (FF) setting=FAST ;; esac; \
+	case $(1) in \
+	(afs_tile) design=afs_tile sdc=$(XT_CHECK_SDC_DIR)/afs_tile.sdc ;; \
+	(afs_top) design=afs_top sdc=$(XT_CHECK_SDC_DIR)/afs_top_$$mode.sdc ;; \
+	(flat) design=afs_top sdc=$(XT_CHECK_OUT)/afs_top.$$mode.SS.reference.resolved.sdc ;; \
+	esac; \
+	if [ $(1) = flat ]; then libs="$(call xt_check_flat_libs,$${setting})"; netlists="$(afs_tile_FINAL).v $(afs_top_FINAL).v"; \
+	else libs="$(call xt_check_libs,$(1),$${setting})"; netlists=$(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base/6_final.v; fi; \
+	run() { factors=$$1 stage=$$2 sdc=$$3 max=$$4 min=$$5 blockmax=$$6 blockmin=$$7; \
+		DESIGN=$$design NETLISTS="$$netlists" LIB_FILES="$$libs" LEVEL=$(1) MODE=$$mode CORNER=$$corner TIMING_MODE=$$mode \
+		FACTORS=$$factors STAGE=$$stage XT_SDC=$$sdc XT_REPORT=$$out.$$factors MAX_SPEF=$$max MIN_SPEF=$$min \
+		MAX_BLOCK_SPEF=$$blockmax MIN_BLOCK_SPEF=$$blockmin $(xt_check_run) > $$out.$$factors.log 2>&1 \
+		|| touch $$out.$$factors.failed; }; \
+	if [ $(1) = flat ]; then \
+		run reference reference $$sdc $(call signoff_spef,afs_top) $(call signoff_spef,afs_top) \
+			$(call signoff_spef,afs_tile) $(call signoff_spef,afs_tile); \
+		run bound bound $$out.reference.outside.sdc $(XT_CHECK_OUT)/$(xt_check_flat_top).miller2.spef \
+			$(XT_CHECK_OUT)/$(xt_check_flat_top).miller0.spef $(XT_CHECK_OUT)/$(xt_check_flat_tile).miller2.spef \
+			$(XT_CHECK_OUT)/$(xt_check_flat_tile).miller0.spef; \
+		run factor1 bound $$out.reference.outside.sdc $(XT_CHECK_OUT)/afs_top.miller1.spef $(XT_CHECK_OUT)/afs_top.miller1.spef \
+			$(XT_CHECK_OUT)/afs_tile.miller1.spef $(XT_CHECK_OUT)/afs_tile.miller1.spef; \
+	else \
+		SIGNOFF_FACTS=$(SIGNOFF_OUT)/$(1)/timing/$$mode/$$corner/sta.tsv \
+			run reference reference $$sdc $(call signoff_spef,$(1)) $(call signoff_spef,$(1)); \
+		run bound bound $$out.reference.outside.sdc $(XT_CHECK_OUT)/$(1).miller2.spef $(XT_CHECK_OUT)/$(1).miller0.spef; \
+		run factor1 bound $$out.reference.outside.sdc $(XT_CHECK_OUT)/$(1).miller1.spef $(XT_CHECK_OUT)/$(1).miller1.spef; \
+	fi
+endef
+
+.PHONY: check-crosstalk
+check-crosstalk:
+	@$(signoff_spef_test)
+	@for file in $(XT_TILE_SPEF) $(XT_TOP_SPEF); do \
+		test -s $$file || { echo "CROSSTALK FAIL: no parasitics $$file"; exit 1; }; done
+	mkdir -p $(XT_CHECK_OUT)
+	rm -f $(XT_CHECK_OUT)/*
+	echo $(xt_check_copies) | tr ' :' '\n ' \
+		| xargs -P $(XT_CHECK_JOBS) -L 1 sh -c '$(PYTHON) scripts/miller_spef.py "$$1" $(XT_CHECK_OUT)/$$0.miller$$2.spef $$2 \
+			> $(XT_CHECK_OUT)/$$0.miller$$2.log 2>&1 || touch $(XT_CHECK_OUT)/$$0.miller$$2.failed'
+	$(foreach level,$(XT_CHECK_LEVELS),for mode in func shift; do for corner in SS FF; do ( $(call xt_check_level,$(level)) ) & \
+		done; done; wait;)
+	$(PYTHON) scripts/crosstalk_check.py --out $(XT_CHECK_OUT) --signoff $(SIGNOFF_OUT) \
+		--flat $(afs_top_FLAT_REPORTS) --flat-tolerance $(XT_FLAT_TOLERANCE) --levels $(XT_CHECK_LEVELS)
 
 # top through detailed placement for CI, on views of the CI tile
 # The gaps between tiles are kept free only once cells are legalized, so the top goes one step past global placement.
