@@ -53,5 +53,18 @@ export TNS_END_PERCENT = 100
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired with little margin here, because the repair after routing pads what the early
+# crosstalk bound asks for, and every buffer counts against the tile's power goal.
+export HOLD_SLACK_MARGIN = 2
 export SETUP_SLACK_MARGIN = 0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_spacing.tcl
+
+# crosstalk bound
+# Setup at the late bound and hold at the early bound are repaired on the routed layout, with
+# a little room for what the next extraction moves.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/bound_eco.tcl
+export BOUND_SETUP_MARGIN = 5
+export BOUND_HOLD_MARGIN = 3
+export BOUND_COVER = 1

@@ -74,8 +74,18 @@ export SETUP_SLACK_MARGIN = 15
 export SLEW_MARGIN = 20
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_modes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_hold_trim.tcl
+
+# crosstalk bound
+# Setup at the late bound and hold at the early bound are repaired on the routed layout. Setup is
+# taken 40 ps past the bound, because the inputs into the readout and tracker registers, whose
+# clocks arrive late, have a window that the tree's crosstalk narrows from both sides, and hold
+# buffers there need that setup room.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/bound_eco.tcl
+export BOUND_SETUP_MARGIN = 40
+export BOUND_HOLD_MARGIN = 3
+export BOUND_ECO_ROUNDS = 6
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl

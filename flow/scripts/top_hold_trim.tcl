@@ -73,6 +73,9 @@ repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement
+
+# clock nets that the repairs added
+source [file join [file dirname [info script]] clock_spacing.tcl]
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max

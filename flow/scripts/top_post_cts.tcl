@@ -120,6 +120,7 @@ foreach name $::sram_clock_pins {
   $buffer setPlacementStatus PLACED
   puts "cts: $name clk driven by [$buffer getName] on [$parent getName], beside [$nearest getName]"
 }
+source [file join [file dirname [info script]] top_channel_repeaters.tcl]
 global_connect
 detailed_placement
 
