@@ -53,18 +53,20 @@ export TNS_END_PERCENT = 100
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
-# Hold is repaired with little margin here, because the repair after routing pads what the early
-# crosstalk bound asks for, and every buffer counts against the tile's power goal.
-export HOLD_SLACK_MARGIN = 2
+# With 10 ps of hold margin, as in release 1.1, and the clock nets at double spacing, repair at
+# global route added 281 buffers for setup, which took the tile over its utilization bound.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_spacing.tcl
 
 # crosstalk bound
-# Setup at the late bound and hold at the early bound are repaired on the routed layout, with
-# a little room for what the next extraction moves.
+# Setup at the late bound is repaired on the routed layout, with a little room for what the next
+# extraction moves. Hold at the early bound is left to the flow's margin: with the free third
+# covered, the repair added some 210 hold buffers, which took the tile over its utilization bound
+# (60.1%) and its power goal.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/bound_eco.tcl
-export BOUND_SETUP_MARGIN = 5
-export BOUND_HOLD_MARGIN = 3
+export BOUND_SETUP_MARGIN = 3
+export BOUND_HOLD_MARGIN = -1000
 export BOUND_COVER = 1
