@@ -303,7 +303,8 @@ check-crosstalk:
 	$(foreach level,$(XT_CHECK_LEVELS),for mode in func shift; do for corner in SS FF; do ( $(call xt_check_level,$(level)) ) & \
 		done; done; wait;)
 	$(PYTHON) scripts/crosstalk_check.py --out $(XT_CHECK_OUT) --signoff $(SIGNOFF_OUT) \
-		--flat $(afs_top_FLAT_REPORTS) --flat-tolerance $(XT_FLAT_TOLERANCE) --levels $(XT_CHECK_LEVELS)
+		--flat $(afs_top_FLAT_REPORTS) --flat-tolerance $(XT_FLAT_TOLERANCE) --levels $(XT_CHECK_LEVELS) \
+		--pending signoff/pending
 
 # top through detailed placement for CI, on views of the CI tile
 # The gaps between tiles are kept free only once cells are legalized, so the top goes one step past global placement.

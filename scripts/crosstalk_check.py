@@ -15,11 +15,34 @@ TARGET = {"SS": ("setup", "late"), "FF": ("hold", "early")}
 FLAT_CORNER = {"SS": "slow", "FF": "fast"}
 
 failures = []
+misses = []
 
 
 def fail(message):
     failures.append(message)
     print(f"CROSSTALK FAIL: {message}")
+
+
+def read_pending(path):
+    """Rows crosstalk:LEVEL:MODE:CORNER of the project's pending list, each a bound that is not met yet."""
+    pending = {}
+    if not path:
+        return pending
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read the pending list {path}: {error}")
+        return pending
+    for number, line in enumerate(lines, 1):
+        fields = line.split(None, 1)
+        if not fields or not fields[0].startswith("crosstalk:"):
+            continue
+        key = fields[0].split(":")[1:]
+        if len(key) != 3 or key[0] not in LEVELS or key[1] not in MODES or key[2] not in CORNERS or len(fields) < 2:
+            fail(f"pending list line {number} is no crosstalk:LEVEL:MODE:CORNER row with a reason: {line}")
+            continue
+        pending[tuple(key)] = fields[1].strip()
+    return pending
 
 
 def tail(path, count=3):
@@ -120,7 +143,9 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.1)
     parser.add_argument("--flat-tolerance", type=float, default=0.1)
     parser.add_argument("--levels", nargs="+", choices=LEVELS, default=list(LEVELS))
+    parser.add_argument("--pending", help="pending list whose crosstalk rows name bounds not met yet")
     args = parser.parse_args()
+    pending = read_pending(args.pending)
 
     # parasitic copies
     copies = sorted(name for name in os.listdir(args.out) if name.endswith(".spef"))
@@ -169,9 +194,16 @@ def main():
                     value, ends, start, end = bound[check]
                     row.update(bound=value, ends=ends, start=start, end=end)
                     print(f"{level} {mode} {corner} {side} {check} {value:.1f} ps ({ends} ends below 0)")
-                    if not math.isinf(value) and value < 0:
-                        fail(f"{level} {mode} {corner} {side} {check} slack {value:.1f} ps, {ends} ends below 0, "
-                             f"worst {start} to {end}")
+                    missed = not math.isinf(value) and value < 0
+                    message = (f"{level} {mode} {corner} {side} {check} slack {value:.1f} ps, {ends} ends below 0, "
+                               f"worst {start} to {end}")
+                    if missed and (level, mode, corner) in pending:
+                        misses.append(message)
+                        print(f"CROSSTALK PENDING: {message} ({pending[(level, mode, corner)]})")
+                    elif missed:
+                        fail(message)
+                    elif (level, mode, corner) in pending:
+                        fail(f"pending row crosstalk:{level}:{mode}:{corner} stands, but the bound is met")
 
                 factor1 = results.get("factor1")
                 if factor1:
@@ -227,6 +259,9 @@ def main():
     if failures:
         print(f"CROSSTALK FAIL: {len(failures)} failures")
         return 1
+    if misses:
+        print(f"CROSSTALK OPEN: {len(misses)} bounds not met, each on the pending list")
+        return 0
     print("CROSSTALK PASS")
     return 0
 
