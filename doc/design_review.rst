@@ -8,7 +8,8 @@ testbench runs on the built design. Cases E1 to E5 are the mutants that survived
 the whole sign-off run of commit c6f2d82, which caught 26 of 30 mutants drawn over all modules and 19
 of 20 in control logic. Cases G1 to G5 come from the review of the clock gating of release 1.1. Cases
 E6 to E11 are the mutants that survived the tile's own mutant check of release 1.1, which caught 26 of
-30 and 15 of 20, each at most one above its bar. The fixes are part of Merula-AFS specification and
+30 and 15 of 20, each at most one above its bar. Cases X1 to X5 come from the review of the plan for
+crosstalk closure in release 1.2. The fixes are part of Merula-AFS specification and
 Merula-AFS interface. A case
 is covered by a testbench run (``+test=NAME``), by the rules that ``make check-rules`` binds into the
 testbench, by the comparison of release 1.1 with release 1.0 that ``make check-gating`` runs, by a
@@ -331,3 +332,46 @@ them acts in the rules check and in its planted fault, and the sign-off figures 
        group clocks behind the new gates.
      - ``test=bands``, ``make check-gating`` (band enable and disable), rules check (a disabled band's
        tile clock pulses only for a configuration write or a reset), fault ``tile_gate_open``
+   * - X1
+     - high
+     - One more broadcast stage moves the lane-3 ``sum_out_valid`` pulse from cycle 19 to 20, while the
+       record unit reads at a fixed count (``READ_EDGE`` = 18), so no record is written.
+     - No register stage was added. The planned repeaters, the clock spacing and the repair after
+       routing were tried first, and the bound's report gave no reason for an RTL change, so the
+       read edge, the pipeline table and the latency of 21 cycles stay as in release 1.1.
+     - every testbench run of the locked bench (bit-exact records), ``make check-latency`` (21 cycles)
+   * - X2
+     - high
+     - Copy stages behind the west copy's beat gate hold the last beat of a line through the gap, and
+       an enable taken from the west strip is a 290 um path into a gate whose clock arrives early.
+     - No copy stage was added (see X1), so no new gate enable exists.
+     - ``make check-gating``, the reset and band-enable runs of the locked bench, the gating checks of
+       the sign-off timing, as in release 1.1
+   * - X3
+     - high
+     - A copy at each column's entry leaves the failing 290 um route as a one-cycle wire, and the
+       floorplan script keeps every ``u_broadcast`` instance in the west strip's region.
+     - No copy was added. The channel nets are rebuilt instead, with one stage at the driver and a
+       strong buffer at each group of tile pins (``flow/scripts/top_channel_repeaters.tcl``), which
+       the west strip's region does not hold.
+     - routed trials of the top with sign-off's extraction and the bound, before the sign-off run
+       (run record Crosstalk closure)
+   * - X4
+     - high
+     - One factor for every net slows the capture clock with the launch, so a bound at factor 2 can
+       pass while the worst case fails by up to about 70 ps more.
+     - The bound reads the factor 2 copy of sign-off's parasitics for late paths and the factor 0
+       copy for early ones, in on-chip variation with reconvergence pessimism removed. Port budgets
+       count from the reference register's arrival at factor 1. The check fails on unannotated nets,
+       an infinite worst slack, an unread line and a factor 1 run that differs from sign-off.
+     - ``make check-crosstalk`` in ``make signoff``, seen to fail on each bad input (run record Own
+       checks on bad inputs, section Crosstalk bound)
+   * - X5
+     - medium
+     - The coupling between the top's buses over the tile's free third of M6 and the tile nets beside
+       and below them is in neither level's parasitics.
+     - ``make covered-parasitics`` extracts the tile with a wire on every free M6 track of its third
+       and the top's wires over every tile, and the top with every tile's wires under it, with no
+       coupling threshold. The flat bound reads both, and the tile's repair after routing extracts it
+       with the wires on the free tracks.
+     - flat bound of ``make check-crosstalk`` in both modes

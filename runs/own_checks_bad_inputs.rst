@@ -623,3 +623,10 @@ Each bad input below was run once. The runs of the tile alone used ``XT_CHECK_LE
 A first copy of the tile SDC that cut hold only to registers and outputs left 62.3 ps of hold
 bound, so the inputs were cut as well. The negative slacks of the table above are the check's own
 failure on real layouts. No run of the check has passed yet, so its pass line was not seen.
+
+The pending rows of ``signoff/pending`` were added later. The check was judged again on the release
+1.1 runs with a pending list that named ``crosstalk:afs_top:func:SS`` and ``crosstalk:afs_tile:func:FF``:
+the first bound was printed as ``CROSSTALK PENDING``, and the second row failed the check with
+``pending row crosstalk:afs_tile:func:FF stands, but the bound is met``. A row
+``crosstalk:afs_top:func`` without a corner failed it with ``pending list line 1 is no
+crosstalk:LEVEL:MODE:CORNER row with a reason``.

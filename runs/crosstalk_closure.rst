@@ -1,0 +1,213 @@
+Crosstalk closure
+=================
+
+Release 1.1 left the top with no room for crosstalk (run record Causes of the crosstalk deficit).
+Release 1.2 bounds it with ``make check-crosstalk``: sign-off's parasitics with every coupling
+capacitor grounded at factor 2 for late paths and factor 0 for early paths, in on-chip variation
+with reconvergence pessimism removed, setup at SS and hold at FF, at the tile, the top and the flat
+design, in modes ``func`` and ``shift``. The flat bound reads the covered extractions of
+``make covered-parasitics``, so that the coupling between the top's buses and the tile nets under
+them gets its factors too. Port budgets count from the reference register's arrival at factor 1,
+because the chip's registers lie outside the block's tree.
+
+Before
+------
+
+The check on the routed layouts and sign-off outputs of the release run of 9192588 (release 1.1),
+with the covered extractions of those layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 14 12 38
+
+   * - Level
+     - Mode
+     - Bound
+     - Slack (ps)
+     - Ends below 0
+     - Worst path
+   * - ``afs_tile``
+     - func
+     - late, SS
+     - -9.0
+     - 6
+     - ``lane_q[0]`` to ``u_fir.gen_coef[0].preadd_sum[13]``
+   * - ``afs_tile``
+     - func, shift
+     - early, FF
+     - +0.5
+     - 0
+     -
+   * - ``afs_top``
+     - func
+     - late, SS
+     - -123.2
+     - 102
+     - ``u_broadcast.channel_data[84]`` to ``u_tile_r0_l3/beat_data[28]``
+   * - ``afs_top``
+     - func, shift
+     - early, FF
+     - -25.0
+     - 227, 228
+     - ``pd_data[5]`` to ``u_tracker.sample[5]``
+   * - flat
+     - func
+     - late, SS
+     - -320.4
+     - 1,432
+     - ``u_broadcast.tile_cfg_address[1]`` to ``u_tile_r3_l3/cfg_address_q[1]``
+   * - flat
+     - func, shift
+     - early, FF
+     - -45.1
+     - 1,075, 1,076
+     - ``u_readout.trk_data[17]`` to ``u_tracker.window_energy[17]``
+
+Shift-mode setup met at every level (+542 ps and more). The flat bound is far below the top's,
+because in the flat design the tiles' own trees, some 250 ps at SS, take their factors too, and the
+covered top parasitics hold the couplings that sign-off's 0.1 fF threshold drops (3.6% of the top's
+capacitance).
+
+Fixes and trials
+----------------
+
+Each candidate was judged on a routed trial of the top, or of the tile, extracted as sign-off
+extracts it and timed at the bound, before any sign-off run. The trials ran on tile views of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Trial
+     - Top late (ps)
+     - Top early (ps)
+     - Note
+   * - release 1.1 layout, router's extraction
+     - -103.4
+     - -13.0
+     -
+   * - double spacing on every clock net and every net that reaches a tile pin through repeaters
+     -
+     -
+     - 6,989 tracks of global-route overflow; not routed further
+   * - planned channel repeaters only
+     - -63.7
+     -
+     - router's extraction
+   * - planned channel repeaters and double spacing on the clock nets
+     - -29.4
+     - -20.1
+     - sign-off's extraction; 4 late and 98 early ends below 0
+   * - the same, with the repair after routing
+     - -2.9
+     - -23.8
+     - input paths into the readout registers left short of hold
+   * - trunk nets at twice the width and four spacings
+     - -17.0
+     - -65.9
+     - the tree's insertion grew by some 35 ps; rejected
+   * - repair after routing with setup taken 40 ps past the bound
+     - -10.5
+     - -10.1
+     - kept
+
+The channel nets were rebuilt after the tree (``flow/scripts/top_channel_repeaters.tcl``): 928 net
+trees, 1,597 repeaters taken out and 1,693 put in, one stage at each driver and a BUFx10 at each
+group of tile pins at the tile pitch. The worst channel path of release 1.1 went from ten stages of
+sizes 1 to 5 and 757 ps at factor 2 to four stages. Every clock net without the tree builder's rule
+(213 at the top, 176 in the tile) is routed at double spacing (``flow/scripts/clock_spacing.tcl``).
+Double spacing on the channel buses did not fit with the repair's chains of small inverters, and
+the planned repeaters made it unnecessary for the channel paths, so no bus carries a rule.
+
+The repair after routing (``flow/scripts/bound_eco.tcl``) extracts the layout as sign-off does,
+the tile with a wire on every free M6 track of its third and no coupling threshold, and repairs
+setup at the late bound and hold at the early bound, for up to four rounds (six at the top). At the
+tile its hold repair added some 210 hold buffers, which took the tile to 60.1% utilization against
+its bound of 60% and to 3.7011 mW against its goal of 3.70 mW, so the tile keeps the flow's 10 ps
+hold margin of release 1.1 and the repair mends setup alone.
+
+Option 3 of the plan, a register copy of each channel at the middle of the array, was not taken.
+
+After
+-----
+
+``make check-crosstalk`` on the layouts of commit fd96924, built in the working copy with eight
+flow threads and judged with sign-off runs of those layouts (``--record --only`` slack, power,
+size, placement, routing and exceptions), then ``make afs_top-flat-timing`` and
+``make covered-parasitics``. The factor 1 runs gave sign-off's slack at every level, mode and
+corner of the tile and the top within 0.001 ps, and the flat timing's within 4.3 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 12 12 40
+
+   * - Level
+     - Mode
+     - Bound
+     - 1.1 (ps)
+     - 1.2 (ps)
+     - Worst path in 1.2
+   * - ``afs_tile``
+     - func
+     - late, SS
+     - -9.0
+     - +8.2
+     - ``u_fir.gen_coef[2].product_low[6]`` within the product stage
+   * - ``afs_tile``
+     - func, shift
+     - early, FF
+     - +0.5
+     - 0.0
+     - ``hist_beat[0]`` to ``u_fir.hist_pixels[238]``
+   * - ``afs_top``
+     - func
+     - late, SS
+     - -123.2
+     - -66.6 (112 ends)
+     - ``u_reg_file.act_h[0]`` to ``u_span_control.first_row_end_q[14]``
+   * - ``afs_top``
+     - func, shift
+     - early, FF
+     - -25.0
+     - -32.1 (60 ends)
+     - ``pix_sol`` to ``u_pixel_input.sol_q``
+   * - flat
+     - func
+     - late, SS
+     - -320.4
+     - -128.8 (664 ends)
+     - ``u_broadcast.channel_data[71]`` to ``u_tile_r0_l3/hist_beat[15]``
+   * - flat
+     - func, shift
+     - early, FF
+     - -45.1
+     - -51.4 (222 ends)
+     - ``pix_sol`` to ``u_pixel_input.sol_q``
+
+Shift-mode setup stays far in hand (+7,222.6 ps in the tile, +587.6 ps at the top, +586.5 ps flat).
+The tile meets both bounds, with no room on the early one. The channel paths no longer lead the top:
+its late bound is now set by paths between the top's own registers whose clocks part near the root
+of the tree, and its early bound by input ports into registers whose clocks arrive late, both of
+which take the spread of the tree's own coupling. The repair after routing could not pad those
+inputs, because their setup at SS leaves no room, and it worsened the top's early bound from
+-25.0 to -32.1 ps while it closed 167 other early ends. The flat bound adds the tiles' own trees,
+about 250 ps at SS, which neither level's repair sees, and the couplings under sign-off's 0.1 fF
+threshold. These six bounds stand in ``signoff/pending``, which the check reads: it ends open
+while each unmet bound has a row, and fails on a row whose bound is met.
+
+The covered extractions held 98.9 fF of coupling from 2,172 tile nets to the wires over the tile
+(4.0% more capacitance on those nets) and 185.0 fF from 1,691 top nets to the tiles' wires under
+them (2.5% more).
+
+The sign-off figures at factor 1 of the same runs: tile setup +29.4 ps and hold +3.9 ps, 3.694 mW,
+59.6% utilization; top setup +7.7 ps and hold +12.8 ps; flat setup +8.2 ps and hold +3.9 ps.
+
+Not done
+--------
+
+Option 3 of the plan, a register copy of each channel at the middle of the array, which the late
+bound's channel paths no longer call for; a tree for the top built so that its registers share more
+of their clock path, which the late and early bounds at the top now call for; and the repair of
+the flat design as one, which the flat bound calls for. The router's coupling model was not run on
+the release 1.2 layouts before this record; its figures stand in the release run's record.
