@@ -666,6 +666,62 @@ event took a copy, after the loader's run. Both are given in Merula-AFS specific
 and Configuration loader, and the vertical blank leaves far more time than they need.
 
 
+Crosstalk
+---------
+
+No sign-off step times crosstalk. Both levels are bounded statically by ``make check-crosstalk``
+from sign-off's parasitics: every coupling capacitor is grounded at twice its value on late paths
+(the launch clock and data for setup, the capture clock for hold) and dropped on early paths, in
+on-chip variation with reconvergence pessimism removed, setup at SS and hold at FF, in modes
+``func`` and ``shift``. The port budgets count from their reference register's arrival as
+extracted, so the chip's own registers are taken as free of the block's crosstalk. The flat bound
+reads the tile extracted with a wire on every track of its free third of M6 and the top's wires
+over it, and the top extracted with every tile's wires under it, both with no coupling threshold.
+A factor of 0 to 2 bounds neighbours whose edges are no faster than the victim's, which the 150 ps
+transition limit keeps plausible on every net of the block. The chip's own analysis must add the
+coupling between the chip's wires over the block and the block's top layers (M7 and the tiles'
+free third of M6), which neither level's parasitics hold.
+
+The bounds of the release 1.2 layouts (run record Crosstalk closure), in ps, with the number of ends
+below 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Level
+     - Late bound, SS, ``func``
+     - Late bound, SS, ``shift``
+     - Early bound, FF, ``func``
+     - Early bound, FF, ``shift``
+   * - ``afs_tile``
+     - +8.2
+     - +7,222.6
+     - 0.0
+     - 0.0
+   * - ``afs_top``
+     - -66.6 (112)
+     - +587.6
+     - -32.1 (60)
+     - -32.1 (60)
+   * - flat
+     - -128.8 (664)
+     - +586.5
+     - -51.4 (222)
+     - -51.4 (222)
+
+The top's and the flat design's bounds are not met and stand as open items. The worst early end is
+the pixel input ``pix_sol`` into ``u_pixel_input.sol_q``, and register paths into the registers
+whose clocks arrive late miss too, so a chip that drives the pixel inputs later than the budget's
+minimum of 0 ps gains margin on the first kind only.
+
+The clock nets of both levels that the tree builder left without a rule are routed at twice the
+layer's spacing (non-default rule ``clock_spacing``), and the upper levels of each tree keep the
+tree builder's ``CTS_NDR_0``, at twice the width and twice the spacing. No signal net carries a
+rule, and no net is shielded. The top's channel nets from the broadcast unit and the other nets
+that reach tile pins are driven by one stage at their driver and a BUFx10 at each group of tile
+pins, at the tile pitch.
+
 Known limitations and open items
 --------------------------------
 
