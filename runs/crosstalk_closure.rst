@@ -209,5 +209,41 @@ Not done
 Option 3 of the plan, a register copy of each channel at the middle of the array, which the late
 bound's channel paths no longer call for; a tree for the top built so that its registers share more
 of their clock path, which the late and early bounds at the top now call for; and the repair of
-the flat design as one, which the flat bound calls for. The router's coupling model was not run on
-the release 1.2 layouts before this record; its figures stand in the release run's record.
+the flat design as one, which the flat bound calls for.
+
+Router's coupling model
+-----------------------
+
+``make crosstalk-estimate`` (the router's own coupling model, every other factor held neutral) on the
+same layouts and sign-off parasitics, in mode ``func``, with one thread a run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Model off, 1.2
+     - Model on, 1.1
+     - Model on, 1.2
+   * - ``afs_top`` setup, SS
+     - -11.6 ps
+     - -110.6 ps
+     - -75.4 ps (166 ends)
+   * - ``afs_top`` hold, FF
+     - +12.8 ps
+     - -28.8 ps
+     - -26.0 ps (40 ends)
+   * - ``afs_tile`` setup, SS
+     - +18.7 ps
+     - -23.6 ps
+     - -16.8 ps (24 ends)
+   * - ``afs_tile`` hold, FF
+     - +3.9 ps
+     - +6.0 ps
+     - -0.3 ps (1 end)
+
+The model stays negative where the bound is met in the tile, because it pushes each data edge by
+its net's share of coupling and its neighbours' timing windows whatever that share's capacitance,
+as the run record Causes of the crosstalk deficit found; it moves no clock stage. With the model
+off the router's timer reads the top's setup 19.3 ps below sign-off's +7.7 ps and the tile's
+10.7 ps below sign-off's +29.4 ps; the paths behind these two differences were not read.
