@@ -216,6 +216,8 @@ for {set round 1} {$round <= $::eco_rounds} {incr round} {
   if {$hold < $::env(BOUND_HOLD_MARGIN) * 1e-12} {
     repair_timing -hold -hold_margin $::env(BOUND_HOLD_MARGIN) -skip_buffer_removal
   }
+  # the repairs' new loads and long hold chains against the 150 ps transition limit
+  repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
   detailed_placement
   set after [eco_state]
 
