@@ -6,12 +6,161 @@ Merula-AFS is the contrast-detection autofocus statistics engine hardened in ASA
 four ``fakeram_256x64`` record SRAMs.
 
 
+Release 1.2
+-----------
+
+Release 1.2 bounds crosstalk, which no sign-off step times, with an own check of ``make signoff``,
+and lays out both levels against that bound. It changes no function, port, outline or cycle of
+latency. Release 1.2 is the commit that holds these notes. Its RTL, constraints, flow and checks
+are those of commit fd96924, and the commits after it add the pending rows of the six bounds that
+stay open, documents, run records and the layout pictures. Release 1.1 is commit 9192588 and
+release 1.0 commit 35455b8, and both stay buildable from their commits.
+
+Sign-off
+~~~~~~~~
+
+The release run built both levels from the RTL to GDS in a clean clone of commit fd96924, beside
+the working copy so that the sign-off command's lock check compared the limits and the locked
+testbench, and ran ``make signoff`` under the release bars and then ``make handoff``. The clone was
+moved to commit 3a8fa7c, which adds the six pending rows and nothing else, while the tile's
+sign-off ran, so that ``check-crosstalk`` read them. The run record Release 1.2 gives its summary
+lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Result
+   * - ``signoff-tile``
+     - SIGNOFF PASS afs_tile, 28 checks passed, release bars (record 17 of 17)
+   * - ``signoff-top``
+     - SIGNOFF FAIL afs_top, 30 checks passed, ``electrical`` failed: 18 pins over the 150 ps
+       transition limit at SS, worst 238.5 ps, left by the repair after routing
+
+Release 1.2 is not signed off. The repair after routing now ends each round with a repair of
+transitions (commit 56567f4); on the top built with it, sign-off's electrical and slack checks pass
+(worst transition 114.4 ps, setup +19.5 ps, hold +10.5 ps), but that layout has had no full
+sign-off and no release run (run record Release 1.2).
+
+Targets, release 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 figures come from the release run of 9192588 and release 1.2 figures from the release
+run of fd96924. Crosstalk bounds are of ``make check-crosstalk``; for release 1.1 they were
+measured on its release layouts (run record Crosstalk closure).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Target
+     - Limit
+     - Release 1.1
+     - Release 1.2
+   * - ``afs_tile`` timing at SS, every corner and mode
+     - 909 ps
+     - setup +36.3 ps, hold +10.0 ps
+     - setup +29.4 ps, hold +3.9 ps
+   * - ``afs_top`` timing, every corner and mode
+     - 909 ps
+     - setup +47.1 ps, hold +8.1 ps
+     - setup +7.7 ps, hold +12.8 ps
+   * - flat timing of both levels
+     - 909 ps
+     - setup +36.3 ps, hold +4.0 ps
+     - setup +8.2 ps, hold +3.9 ps (working copy, same layouts)
+   * - crosstalk, late bound at SS, tile, top and flat (new)
+     - 0 ps
+     - -9.0, -123.2, -320.4 ps
+     - +8.2, -66.6, -128.8 ps
+   * - crosstalk, early bound at FF, tile, top and flat (new)
+     - 0 ps
+     - +0.5, -25.0, -45.1 ps
+     - 0.0, -32.1, -51.4 ps
+   * - power of a tile, typical corner, workload
+     - 3.70 mW
+     - 3.694 mW
+     - 3.694 mW
+   * - power of the chip, typical corner, workload
+     - 97 mW
+     - 87.2 mW
+     - 87.5 mW
+   * - worst data transition, tile and top
+     - 150 ps
+     - 114.7 ps and 122.9 ps
+     - 114.3 ps and 238.5 ps (failed)
+   * - latency, last pixel to record written
+     - at most 24 cycles
+     - 21
+     - 21
+   * - outlines at the RTL freeze (goal)
+     - tile 2,960 um2, top 90,100 um2
+     - 2,959.7 um2, 90,091.4 um2
+     - 2,959.7 um2, 90,091.4 um2
+   * - tile utilization
+     - 54 to 60%
+     - 59.7%
+     - 59.6%
+   * - static IR drop, tile and top
+     - 1.0% and 2.0%
+     - 0.30%, 1.67%
+     - 0.30%, 1.67%
+   * - coverage, top; mutants, tile and top
+     - 90%; 85% and 70%
+     - 99.4% and 97.6%; 26 of 30 and 15 of 20, 26 of 30 and 18 of 20
+     - 99.4% and 97.6%; 26 of 30 and 15 of 20, 26 of 30 and 18 of 20
+   * - clock insertion at SS and skew, tile and top
+     - none
+     - 249.5 ps (16.9), 516.9 ps (30.9)
+     - 251.1 ps (20.7), 493.0 ps (48.4)
+
+The top's chip power counts the tiles at their own run's power, which the release run read; the
+record runs had read them at 0 W, so ``runs/signoff.csv`` keeps release 1.1's 87.2 mW, within the
+record check's 2%.
+
+Changes
+~~~~~~~
+
+- The crosstalk bound is an own check of ``make signoff`` (``make check-crosstalk``), with the
+  covered extractions of ``make covered-parasitics`` for the flat design. Sign-off has no
+  crosstalk step, and release 1.1 had no room for crosstalk at the top (run record Causes of the
+  crosstalk deficit).
+- The top's channel nets are rebuilt after the tree with one stage at each driver and a BUFx10 at
+  each group of tile pins, in place of the repair's chains of small inverters, which took the
+  channel paths out of the late bound's worst paths.
+- Every clock net without the tree builder's rule is routed at double spacing, at both levels,
+  because a clock net's coupling moves launch and capture apart.
+- Both levels are repaired after detailed routing against the bound, from an extraction as
+  sign-off's, for setup at the late bound and, at the top, hold at the early bound. The tile's hold
+  margin in the flow is 5 ps (10 ps in 1.1), because 10 ps with the clock spacing brought 281 setup
+  buffers at global route and took the tile over its utilization bound.
+- The tile's timing views are written with inputs on one signal timed one by one, as the top's
+  hand-off views already were.
+
+Open
+~~~~
+
+- Six crosstalk bounds stand in ``signoff/pending``: the top's late bound in mode ``func``
+  (-66.6 ps) and its early bound in both modes (-32.1 ps), and the flat design's late bound in mode
+  ``func`` (-128.8 ps) and early bound in both modes (-51.4 ps). The tile meets both, with no room
+  on the early bound. What limits each is in the run record Crosstalk closure.
+- The bound takes sign-off's parasitics, whose 0.1 fF coupling threshold books small couplings as
+  ground; with no threshold the top's capacitance is 3.6% higher. Only the flat bound's covered
+  extractions use no threshold.
+- Thin margins: the tile's power goal (0.006 mW to spare), its early crosstalk bound
+  (0.0 ps), the top's setup at factor 1 (+7.7 ps).
+- The top's transition limit failed in the release run (18 pins, worst 238.5 ps at SS), left by the
+  repair after routing; the repair now ends each round with a repair of transitions, which has had
+  no release run.
+- The items of release 1.1 that are not named here stay open as listed below.
+
 Release 1.1
 -----------
 
 Release 1.1 cuts the power of release 1.0 by a quarter with enable-driven clock gates in the tile
 and in the top, and changes no function, no port and no cycle of latency. It also holds every data
-transition of both levels to 150 ps. Release 1.1 is the commit that holds these notes. Its RTL,
+transition of both levels to 150 ps. Its RTL,
 constraints, flow and checks are those of commit 9192588. The commits after that one change only
 documents, run records, the layout pictures and three record targets that neither ``make signoff``
 nor ``make ci`` runs: the probe of the top's gates in ``make gating-shares``,

@@ -290,3 +290,21 @@ that stock blocks show, and area is the placed cell area without fill and taps.
      - 1
      - 0
      - 1,656 (tile), 4,437 (top)
+   * - ``make signoff`` with ``--release``, release run of fd96924 (run record Release 1.2)
+     - routed, GDS, whole sign-off of each level; tile SIGNOFF PASS, top SIGNOFF FAIL on its
+       transition limit (18 pins, 238.5 ps); stopped during the own checks
+     - +29.4 (tile), +7.7 (top)
+     - 0
+     - +3.9, +12.8
+     -
+     - 0
+     - 1,654 (tile), 5,002 (top)
+   * - ``afs_top`` with the repair after routing ending in a repair of transitions (56567f4),
+       working copy (run record Release 1.2)
+     - routed; sign-off's electrical and slack checks passed, worst transition 114.4 ps
+     - +19.5
+     -
+     - +10.5
+     -
+     -
+     -

@@ -10,21 +10,18 @@ sixteen times, and the control top `afs_top` with four `fakeram_256x64` SRAMs.
 
 ![routed afs_top](doc/images/afs_top.png)
 
-**Release 1.1 is the commit that holds this README.** Its RTL, constraints, flow and checks are
-those of commit 9192588. The commits after that one change only documents, run records, the layout
-pictures and three record targets that neither `make signoff` nor `make ci` runs: the probe of the
-top's gates in `make gating-shares`, `make crosstalk-estimate` and `make crosstalk-bounds`. Release 1.0 is commit 35455b8, and builds as before from it. Release 1.1 cuts the
-power on the workload from 4.93 to 3.69 mW a tile and from 114.3 to 87.2 mW for the chip with
-enable-driven clock gates in the tile and the top, holds every data transition of both levels to
-150 ps, and changes no function, port or cycle of latency. The release run, `make signoff` and then
-`make handoff` in a clean clone of 9192588 beside the working copy (so that the sign-off command's
-lock check compared the limits and the locked testbench), gave SIGNOFF PASS under the release bars
-for `afs_tile` (28 checks) and `afs_top` (31 checks; lock, faults 9 of 9, record 18 of 18), passed
-the project's own checks ("signoff: 11 passed, 0 failed") and wrote every hand-off view with its
-manifest, and the top's timing views passed their check within 1.8 ps (run record Release 1.1).
-Nothing stands in `signoff/pending`. Merula-AFS release notes give each target's figure in both
-releases, every change since 1.0 and what is open, and Merula-AFS integration notes are the chip
-team's manual (both in `doc/`).
+**Release 1.2 is the commit that holds this README.** Its RTL, constraints, flow and checks are
+those of commit fd96924; the commits after it add the pending rows of the six crosstalk bounds that
+stay open, documents, run records and the layout pictures. Release 1.1 is commit 9192588 and release
+1.0 commit 35455b8, and each builds as before from its commit. Release 1.2 bounds crosstalk, which no
+sign-off step times, with an own check of `make signoff` (`make check-crosstalk`: sign-off's
+parasitics with each coupling capacitor grounded at factor 2 on late paths and 0 on early paths, in
+on-chip variation), and lays out both levels against it with planned repeaters on the top's channel
+nets, double spacing on the clock nets and a repair after routing. It changes no function, port,
+outline or cycle of latency. The release run of fd96924 (`make signoff` in a clean clone beside the working copy, run record Release 1.2) gave SIGNOFF PASS for `afs_tile` under the release bars but SIGNOFF FAIL for `afs_top`: its transition limit failed on 18 pins at SS (worst 238.5 ps against 150 ps), left by the repair after routing. The repair now ends each round with a repair of transitions; that layout has had no release run, so **release 1.2 is not signed off**, and release 1.1 stays the signed-off release. Merula-AFS release notes give each target's figure in
+releases 1.1 and 1.2, every change and what is open, and Merula-AFS integration notes are the chip
+team's manual (both in `doc/`). The tools that run each step, and their versions, are in
+`tools/README.rst`; the sign-off command, `signoff`, is a tool that the project needs.
 
 ## Targets and results
 
@@ -63,38 +60,34 @@ runs matched the figures recorded in `runs/signoff.csv`.
 
 ## Closed and open
 
-Release 1.1 closed: the power goals, the clock gates of both levels with every gating hazard of the
-design review (cases G1 to G5) tested and planted as a fault, the data transition limit (the top's
-worst slew was 312.7 ps against the library's 320 ps), the record of coupling on the channel nets
-(run record Data transition limit), and the hand-off's view check, which failed in the first release
-run because the views were timed with the router's joint timing of inputs on one signal, which
-sign-off does not use; they are now written without it (run record Release 1.1). Merula-AFS release
-notes list every open item, and the integration notes, section Known limitations and open items,
-give each with the run that shows it.
-In short:
+Release 1.2 closed: the tile's crosstalk bounds (+8.2 ps late, 0.0 ps early, in both modes), the
+own check that measures them at every level, mode and corner and in the flat design (seen to fail on
+each bad input), the covered extractions that give the flat bound the coupling between the top's
+buses and the tile nets under them, the top's channel paths, which no longer lead its late bound
+(-123.2 to -66.6 ps), and the tile's timing views, which are now written without the router's joint
+timing of inputs on one signal. Release 1.1 closed the power goals, the clock gates, the data
+transition limit and the hand-off's view check. Merula-AFS release notes list every open item, and
+the integration notes, section Known limitations and open items, give each with the run that shows
+it. In short:
 
-- The tile meets its power goal with 0.006 mW to spare on the workload and its utilization bound
-  with 0.3 points, and an estimate for a full 8K frame puts it at 4.0 mW (run records Release 1.1
-  power and Tile utilization with the clock gates).
-- Flat hold is +4.0 ps in mode shift at the fast corner.
-- The tile's own mutant check caught 26 of 30 and 15 of 20, at most one above its bars. The
-  survivors change only when a gate opens, or drop the tile's reset (design review, cases E6 to E11).
-- The drc deck ran on 188 of the top's 940 windows in the release run, the sign-off command's sample,
-  and on about 373 distinct windows with three more draws on the same layout, all clean. The other
-  windows were not checked.
-- No sign-off step checks crosstalk. With every coupling capacitor doubled (`make crosstalk-bounds`,
-  OpenSTA) the top misses setup at SS by 58.4 ps on 20 inputs of the lane-3 tiles fed across the die
-  by the broadcast unit, and hold at FF by 0.6 ps at one SRAM input; the tile keeps +1.2 ps of setup.
-  The router's coupling model (`make crosstalk-estimate`) reads -110.6 ps of setup and -28.8 ps of
-  hold at the top. Neither is a sign-off figure, and real crosstalk lies below the static bound, but
-  the top's long channel nets hold no room for it, and no crosstalk-aware repair was run (run record
-  Data transition limit).
-- The tile's timing views, with which the top was laid out and signed off, keep the router's joint
-  timing of inputs on one signal and ask up to 14 ps more hold on some lane-sum inputs than sign-off's
-  timer would (integration notes, section Timing views).
+- Six crosstalk bounds are not met and stand in `signoff/pending`: the top's late bound in mode
+  `func` (-66.6 ps) and its early bound (-32.1 ps), and the flat design's late bound (-128.8 ps)
+  and early bound (-51.4 ps), all on the layouts of fd96924. Planned repeaters, clock spacing, four-spacing trunks and a repair
+  after routing were tried; the top's tree, whose own coupling spreads launch and capture, and the
+  tiles' trees in the flat design now set them (run record Crosstalk closure). `make signoff`
+  passes with them listed; sign-off itself has no crosstalk step.
+- The top's release run failed its transition limit (above); the fix has had no release run.
+- The tile meets its power goal with 0.006 mW to spare and its utilization bound with 0.4 points,
+  and its early crosstalk bound with none. The top's setup at factor 1 is +7.7 ps.
+- The bound takes sign-off's parasitics, whose 0.1 fF coupling threshold books small couplings as
+  ground; only the flat bound's covered extractions use no threshold.
+- The tile's own mutant check caught 26 of 30 and 15 of 20, at most one above its bars (design
+  review, cases E6 to E11).
+- The drc deck ran on the sign-off command's sample of the top's 940 windows; the other windows were
+  not checked in this release.
 - Figures through the SRAMs rest on the kit's typical-only view and are estimates, and the kit
   gives the SRAM no layout.
-- The design is about 206,600 placed cells against the planned 334,000. Nothing was added to
+- The design is about 211,500 placed cells against the planned 334,000. Nothing was added to
   reach the plan.
 
 ## RTL freeze
