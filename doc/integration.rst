@@ -682,8 +682,9 @@ transition limit keeps plausible on every net of the block. The chip's own analy
 coupling between the chip's wires over the block and the block's top layers (M7 and the tiles'
 free third of M6), which neither level's parasitics hold.
 
-The bounds of the release 1.2 layouts (run record Crosstalk closure), in ps, with the number of ends
-below 0:
+The bounds of the layouts of commit fd96924 (run record Crosstalk closure), in ps, with the number
+of ends below 0. The layouts of that commit failed the top's transition limit at sign-off, and the
+layouts that mend it have not yet been bounded by this check:
 
 .. list-table::
    :header-rows: 1
