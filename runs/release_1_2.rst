@@ -4,7 +4,8 @@ Release 1.2
 The release run built and judged both levels from a clean clone of commit fd96924 on 2026-12-27,
 beside the working copy so that the sign-off command's lock check compared the limits and the
 locked testbench, with an empty ``build/``. It ran ``make signoff FLOW_THREADS=8
-SIGNOFF_THREADS=8`` from 02:06 UTC, beside a CI run for part of the time. While the tile's sign-off
+SIGNOFF_THREADS=8`` from 02:06 to 04:32 UTC, beside two CI runs for part of the time, and ended
+``signoff: 12 passed, 1 failed``. ``make handoff`` was not run. While the tile's sign-off
 ran, the clone was moved to commit 3a8fa7c, which adds the six crosstalk rows of
 ``signoff/pending`` and changes nothing else, so that ``check-crosstalk`` read them. The layouts of
 both levels came out as in the working copy's runs, with the same repair figures (top: late bound
@@ -26,7 +27,8 @@ both levels came out as in the working copy's runs, with the same repair figures
      - each passed
    * - ``afs_top-flat-timing``, ``check-clocks``, ``covered-parasitics``, ``check-crosstalk``,
        ``check-layout``
-     - not finished: the run was stopped during these steps, since the top had already failed
+     - each passed; ``check-crosstalk`` ended open with the six pending bounds, at the working
+       copy's figures (``CROSSTALK OPEN: 6 bounds not met, each on the pending list``)
 
 The top failed its transition limit at SS in both modes, on 18 pins, and at TT on one::
 

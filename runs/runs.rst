@@ -292,7 +292,7 @@ that stock blocks show, and area is the placed cell area without fill and taps.
      - 1,656 (tile), 4,437 (top)
    * - ``make signoff`` with ``--release``, release run of fd96924 (run record Release 1.2)
      - routed, GDS, whole sign-off of each level; tile SIGNOFF PASS, top SIGNOFF FAIL on its
-       transition limit (18 pins, 238.5 ps); stopped during the own checks
+       transition limit (18 pins, 238.5 ps); own checks passed, crosstalk open
      - +29.4 (tile), +7.7 (top)
      - 0
      - +3.9, +12.8
