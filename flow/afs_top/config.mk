@@ -86,6 +86,9 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/bound_eco.tcl
 export BOUND_SETUP_MARGIN = 40
 export BOUND_HOLD_MARGIN = 3
 export BOUND_ECO_ROUNDS = 6
+# Only nets whose pins changed are routed again, so that a threshold-voltage swap on a register
+# leaves its clock leaf's wires as the tree was routed (clock transition limit at TT).
+export BOUND_REROUTE_PINS = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl

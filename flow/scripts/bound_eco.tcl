@@ -178,12 +178,57 @@ foreach {mode sdc timing_mode} [list func $::env(LEVEL_SDC) func shift $shift_sd
 }
 set_mode bound_core
 
+# Which nets are routed again after a round. By default, every net of a cell that changed in any
+# way. With BOUND_REROUTE_PINS = 1, only the nets whose pins changed: a new or removed pin, or a
+# cell that moved or changed size. A swap to another threshold voltage keeps every pin shape, and
+# its nets then keep their wires; routed again, a clock leaf of the top took another topology and
+# 11 ps more transition at its sinks. The tile keeps the default, with which it was signed off.
+set ::eco_reroute_pins [expr {[info exists ::env(BOUND_REROUTE_PINS)] && $::env(BOUND_REROUTE_PINS)}]
+
 proc eco_state {} {
   set state {}
   foreach inst [$::eco_block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {!$::eco_reroute_pins} {
+      dict set state $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set box [$iterm getBBox]
+      dict lappend state [$net getName] \
+        [list $name [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$::eco_reroute_pins} {
+    dict for {name pins} $state {
+      dict set state $name [lsort $pins]
+    }
   }
   return $state
+}
+
+# the nets to route again, from the states before and after a round
+proc eco_touched {before after} {
+  set touched {}
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    if {$::eco_reroute_pins} {
+      dict set touched $name [$::eco_block findNet $name]
+      continue
+    }
+    foreach iterm [[$::eco_block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  return $touched
+}
+
+proc eco_cells {} {
+  lmap inst [$::eco_block getInsts] { list [$inst getName] [[$inst getMaster] getName] }
 }
 
 proc eco_bounds {round} {
@@ -209,6 +254,7 @@ for {set round 1} {$round <= $::eco_rounds} {incr round} {
   if {$setup >= $::env(BOUND_SETUP_MARGIN) * 1e-12 && $hold >= $::env(BOUND_HOLD_MARGIN) * 1e-12} break
 
   set before [eco_state]
+  set cells_before [eco_cells]
   global_route -start_incremental
   if {$setup < $::env(BOUND_SETUP_MARGIN) * 1e-12} {
     repair_timing -setup -setup_margin $::env(BOUND_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap
@@ -221,15 +267,7 @@ for {set round 1} {$round <= $::eco_rounds} {incr round} {
   detailed_placement
   set after [eco_state]
 
-  set touched {}
-  dict for {name place} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
-    foreach iterm [[$::eco_block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set touched [$net getName] $net
-    }
-  }
+  set touched [eco_touched $before $after]
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -239,7 +277,7 @@ for {set round 1} {$round <= $::eco_rounds} {incr round} {
   puts "bound eco: round $round rerouting [dict size $touched] nets"
   global_route -end_incremental
   detailed_route -verbose 0
-  if {![dict size $touched]} break
+  if {![dict size $touched] && [eco_cells] eq $cells_before} break
 }
 lassign [eco_bounds final] setup hold
 puts [format "bound eco: after repair setup %.1f ps hold %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
