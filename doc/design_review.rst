@@ -374,4 +374,5 @@ them acts in the rules check and in its planted fault, and the sign-off figures 
        and the top's wires over every tile, and the top with every tile's wires under it, with no
        coupling threshold. The flat bound reads both, and the tile's repair after routing extracts it
        with the wires on the free tracks.
-     - flat bound of ``make check-crosstalk`` in both modes
+     - flat bound of ``make check-crosstalk`` in both modes, in the release run of release 1.2
+       (run record Release 1.2)

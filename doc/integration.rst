@@ -260,8 +260,8 @@ Clock insertion
 The port delays of section Port timing count from the mean arrival of their clock at the block's
 registers. The chip's clock tree must therefore drive each clock port ahead of the chip's own
 registers by that mean, the insertion delay of the block. For ``clk`` that is the mean of the top's
-own registers (``afs_top`` rows below, 516.9 ps at SS), and for ``reg_clk`` the mean of its 85
-registers (77.7 ps at SS). The chip's registers that talk to the block's ports are then clocked
+own registers (``afs_top`` rows below, 506.4 ps at SS), and for ``reg_clk`` the mean of its 85
+registers (82.8 ps at SS). The chip's registers that talk to the block's ports are then clocked
 with the block's port registers, and the skews below lie inside the port budgets. A chip tree
 built to the timing views needs no figure from the table, because each view gives the insertion
 as its clock pins' minimum and maximum clock tree path, derated early and late and measured from the
@@ -289,256 +289,258 @@ budgets. The skew is the latest arrival less the earliest.
      - 1,809 registers
      - SS
      - ``func``, ``shift``
-     - 241.1 ps
-     - 249.5 ps
-     - 258.0 ps
-     - 16.9 ps
+     - 243.3 ps
+     - 251.1 ps
+     - 262.7 ps
+     - 19.4 ps
    * - ``afs_tile``
      - ``clk``
      - 1,809 registers
      - TT
      - ``func``, ``shift``
-     - 166.7 ps
-     - 173.6 ps
-     - 181.1 ps
-     - 14.4 ps
+     - 167.9 ps
+     - 174.7 ps
+     - 185.1 ps
+     - 17.2 ps
    * - ``afs_tile``
      - ``clk``
      - 1,809 registers
      - FF
      - ``func``, ``shift``
-     - 124.3 ps
-     - 131.1 ps
-     - 138.0 ps
-     - 13.7 ps
+     - 124.7 ps
+     - 132.0 ps
+     - 141.9 ps
+     - 17.2 ps
    * - ``afs_top``
      - ``clk``
      - 4,893 registers
      - SS
      - ``func``, ``shift``
-     - 503.7 ps
-     - 516.9 ps
-     - 534.6 ps
-     - 30.9 ps
+     - 488.9 ps
+     - 506.4 ps
+     - 564.0 ps
+     - 75.1 ps
    * - ``afs_top``
      - ``clk``
      - 16 tile clock pins
      - SS
      - ``func``, ``shift``
-     - 279.9 ps
-     - 286.7 ps
-     - 294.3 ps
-     - 14.4 ps
-   * - ``afs_top``
-     - ``clk``
-     - 4 SRAM clock pins
-     - SS
-     - ``func``, ``shift``
-     - 422.0 ps
-     - 489.3 ps
-     - 557.1 ps
-     - 135.1 ps
-   * - ``afs_top``
-     - ``reg_clk``
-     - 85 registers
-     - SS
-     - ``func``, ``shift``
-     - 76.4 ps
-     - 77.7 ps
-     - 78.6 ps
-     - 2.2 ps
-   * - ``afs_top``
-     - ``clk``
-     - 4,893 registers
-     - TT
-     - ``func``, ``shift``
-     - 351.0 ps
-     - 369.7 ps
-     - 384.7 ps
-     - 33.7 ps
-   * - ``afs_top``
-     - ``clk``
-     - 16 tile clock pins
-     - TT
-     - ``func``, ``shift``
-     - 200.2 ps
-     - 208.4 ps
-     - 218.1 ps
-     - 17.9 ps
-   * - ``afs_top``
-     - ``clk``
-     - 4 SRAM clock pins
-     - TT
-     - ``func``, ``shift``
-     - 307.2 ps
-     - 353.5 ps
-     - 400.2 ps
-     - 93.0 ps
-   * - ``afs_top``
-     - ``reg_clk``
-     - 85 registers
-     - TT
-     - ``func``, ``shift``
-     - 54.4 ps
-     - 55.8 ps
-     - 56.7 ps
-     - 2.3 ps
-   * - ``afs_top``
-     - ``clk``
-     - 4,893 registers
-     - FF
-     - ``func``, ``shift``
-     - 265.4 ps
-     - 286.1 ps
-     - 300.6 ps
-     - 35.2 ps
-   * - ``afs_top``
-     - ``clk``
-     - 16 tile clock pins
-     - FF
-     - ``func``, ``shift``
-     - 154.8 ps
-     - 163.6 ps
-     - 174.1 ps
+     - 280.1 ps
+     - 287.1 ps
+     - 299.4 ps
      - 19.3 ps
    * - ``afs_top``
      - ``clk``
      - 4 SRAM clock pins
+     - SS
+     - ``func``, ``shift``
+     - 459.7 ps
+     - 516.8 ps
+     - 573.8 ps
+     - 114.2 ps
+   * - ``afs_top``
+     - ``reg_clk``
+     - 85 registers
+     - SS
+     - ``func``, ``shift``
+     - 82.0 ps
+     - 82.8 ps
+     - 83.4 ps
+     - 1.5 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4,893 registers
+     - TT
+     - ``func``, ``shift``
+     - 352.1 ps
+     - 367.0 ps
+     - 402.0 ps
+     - 49.8 ps
+   * - ``afs_top``
+     - ``clk``
+     - 16 tile clock pins
+     - TT
+     - ``func``, ``shift``
+     - 198.6 ps
+     - 209.9 ps
+     - 226.0 ps
+     - 27.4 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4 SRAM clock pins
+     - TT
+     - ``func``, ``shift``
+     - 332.9 ps
+     - 372.8 ps
+     - 412.5 ps
+     - 79.6 ps
+   * - ``afs_top``
+     - ``reg_clk``
+     - 85 registers
+     - TT
+     - ``func``, ``shift``
+     - 57.4 ps
+     - 58.3 ps
+     - 59.0 ps
+     - 1.5 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4,893 registers
      - FF
      - ``func``, ``shift``
-     - 241.6 ps
-     - 276.0 ps
-     - 310.9 ps
-     - 69.3 ps
+     - 272.2 ps
+     - 286.8 ps
+     - 312.1 ps
+     - 39.9 ps
+   * - ``afs_top``
+     - ``clk``
+     - 16 tile clock pins
+     - FF
+     - ``func``, ``shift``
+     - 152.5 ps
+     - 165.4 ps
+     - 182.3 ps
+     - 29.8 ps
+   * - ``afs_top``
+     - ``clk``
+     - 4 SRAM clock pins
+     - FF
+     - ``func``, ``shift``
+     - 259.2 ps
+     - 289.2 ps
+     - 319.0 ps
+     - 59.8 ps
    * - ``afs_top``
      - ``reg_clk``
      - 85 registers
      - FF
      - ``func``, ``shift``
-     - 41.9 ps
-     - 43.4 ps
-     - 44.4 ps
-     - 2.5 ps
+     - 43.7 ps
+     - 44.6 ps
+     - 45.3 ps
+     - 1.6 ps
    * - flat
      - ``clk``
      - 33,837 registers
      - SS
      - ``func``, ``shift``
-     - 503.7 ps
-     - 528.0 ps
-     - 545.5 ps
-     - 41.8 ps
+     - 488.9 ps
+     - 527.7 ps
+     - 564.0 ps
+     - 75.1 ps
    * - flat
      - ``clk``
      - 4 SRAM clock pins
      - SS
      - ``func``, ``shift``
-     - 422.0 ps
-     - 489.3 ps
-     - 557.1 ps
-     - 135.1 ps
+     - 459.7 ps
+     - 516.8 ps
+     - 573.8 ps
+     - 114.2 ps
    * - flat
      - ``reg_clk``
      - 85 registers
      - SS
      - ``func``, ``shift``
-     - 76.4 ps
-     - 77.7 ps
-     - 78.6 ps
-     - 2.2 ps
+     - 82.0 ps
+     - 82.8 ps
+     - 83.4 ps
+     - 1.5 ps
    * - flat
      - ``clk``
      - 33,837 registers
      - TT
      - ``func``, ``shift``
-     - 351.0 ps
-     - 376.4 ps
-     - 394.5 ps
-     - 43.5 ps
+     - 352.1 ps
+     - 378.0 ps
+     - 405.5 ps
+     - 53.4 ps
    * - flat
      - ``clk``
      - 4 SRAM clock pins
      - TT
      - ``func``, ``shift``
-     - 307.2 ps
-     - 353.5 ps
-     - 400.2 ps
-     - 93.0 ps
+     - 332.9 ps
+     - 372.8 ps
+     - 412.5 ps
+     - 79.6 ps
    * - flat
      - ``reg_clk``
      - 85 registers
      - TT
      - ``func``, ``shift``
-     - 54.4 ps
-     - 55.8 ps
-     - 56.7 ps
-     - 2.3 ps
+     - 57.4 ps
+     - 58.3 ps
+     - 59.0 ps
+     - 1.5 ps
    * - flat
      - ``clk``
      - 33,837 registers
      - FF
      - ``func``, ``shift``
-     - 265.4 ps
-     - 290.4 ps
-     - 308.4 ps
-     - 43.0 ps
+     - 272.2 ps
+     - 292.7 ps
+     - 320.1 ps
+     - 47.9 ps
    * - flat
      - ``clk``
      - 4 SRAM clock pins
      - FF
      - ``func``, ``shift``
-     - 241.6 ps
-     - 276.0 ps
-     - 310.9 ps
-     - 69.3 ps
+     - 259.2 ps
+     - 289.2 ps
+     - 319.0 ps
+     - 59.8 ps
    * - flat
      - ``reg_clk``
      - 85 registers
      - FF
      - ``func``, ``shift``
-     - 41.9 ps
-     - 43.4 ps
-     - 44.4 ps
-     - 2.5 ps
+     - 43.7 ps
+     - 44.6 ps
+     - 45.3 ps
+     - 1.6 ps
 
 ``afs_tile`` is the tile alone, and ``afs_top`` is the top with each tile as its Liberty view, whose
 clock pin counts as a macro pin. The flat level is the top with its sixteen tiles as routed
 netlists, each with its own parasitics, so its ``clk`` registers include the 28,944 tile flops. Its
 SRAM and ``reg_clk`` figures equal those of ``afs_top``. Release 1.1 adds clock gates to the trees
-of both levels (Merula-AFS specification, section Clock gating). Against the release run of release
-1.0 (run record Release 1.0), the tile's insertion at SS rises from 182.4 to 249.5 ps and its skew
-from 9.2 to 16.9 ps, and the mean of the top's own registers from 425.7 to 516.9 ps.
+of both levels (Merula-AFS specification, section Clock gating), and release 1.2 routes every clock
+net that the tree builder left without a rule at double spacing (section Crosstalk). Against the
+release run of release 1.1 (run record Release 1.1), the tile's insertion at SS moves from 249.5 to
+251.1 ps and its skew from 16.9 to 19.4 ps, and the mean of the top's own registers from 516.9 to
+506.4 ps, with its skew from 30.9 to 75.1 ps. The latest of the top's registers at SS are the
+channel registers of ``u_broadcast``, behind the clock gates of the channels.
 
-The top's tree reaches the tile clock pins about 230 ps ahead of its own registers at SS (286.7
-against 516.9 ps), a little less than the tile's own insertion delay (249.5 ps). In the flat level
-the tile flops are clocked at a mean of 529.9 ps at SS, 13 ps after the top's own registers, so they
-move the flat mean 11.1 ps later than the top's. The tree builder leaves the tiles of lane 0, next
-to the clock port, on a shorter branch. After the tree the layout flow therefore puts buffers ahead
-of each tile branch that arrives more than 25 ps before the latest one, one at a time until none
-does. It added six in the release run, and the routed tile clock pins span 14.4 ps at SS. Each SRAM
-clock pin is driven by a buffer of its own beside a leaf buffer of the tree. At SS SRAMs 0 and 1 are
-clocked at 425.4 and 422.0 ps, before the mean of the top's own registers, and SRAMs 2 and 3 at
-552.8 and 557.1 ps, after it. The port budgets count from that mean.
+The top's tree reaches the tile clock pins about 220 ps ahead of its own registers at SS (287.1
+against 506.4 ps), a little less than the tile's own insertion delay (251.1 ps). In the flat level
+the tile flops are clocked at a mean of about 531 ps at SS, 25 ps after the top's own registers, so
+they move the flat mean 21.3 ps later than the top's. The tree builder leaves the tiles of lane 0,
+next to the clock port, on a shorter branch. After the tree the layout flow therefore puts buffers
+ahead of each tile branch that arrives more than 25 ps before the latest one, one at a time until
+none does. It added none in the release run of release 1.2, and the routed tile clock pins span
+19.3 ps at SS. Each SRAM clock pin is driven by a buffer of its own beside a leaf buffer of the
+tree. At SS the SRAM clock pins are clocked from 459.7 ps (``u_sram_b1``) to 573.8 ps
+(``u_sram_b3``), around the mean of the top's own registers, from which the port budgets count.
 
-In the flat level the earliest ``clk`` register is the top's ``u_broadcast.tile_cfg_data[27]`` at
-every corner, and the latest ``u_fir.hist_pixels[84]`` of tile ``u_tile_r3_l3``. In the top alone the
-earliest is ``u_broadcast.tile_cfg_data[27]`` at every corner, and the latest is
-``u_record_b3.add_q`` at SS and TT and ``u_record_b0.memory_write_data[45]`` at FF. In the tile alone
-the earliest is ``u_flags.span_first_delay[5]`` at SS and ``u_fir.gen_coef[2].product_sum[7]`` at TT
-and FF, and the latest is ``u_fir.hist_pixels[84]`` at every corner. The ``reg_clk`` registers span
-from ``u_reg_bridge.reg_rdata[24]`` to ``u_reg_bridge.request_wdata_q[16]`` at SS and to
-``u_reg_bridge.reg_rdata[2]`` at TT and FF.
+In the flat level the earliest ``clk`` register is the top's ``u_readout.trk_data[4]`` at SS and TT
+and ``u_pixel_input.end_close_q`` at FF, and the latest ``u_broadcast.channel_data[106]`` at SS and
+``u_fir.hist_pixels[140]`` of tile ``u_tile_r0_l3`` at TT and FF. In the top alone the earliest is
+``u_readout.trk_data[4]`` at SS and TT and ``u_pixel_input.end_close_q`` at FF, and the latest is
+a channel register of ``u_broadcast`` at every corner. In the tile alone the latest is
+``u_fir.hist_pixels[140]`` at every corner. The ``reg_clk`` registers span from
+``u_reg_bridge.request_wdata_q[24]`` to ``u_reg_bridge.reg_rdata[11]``.
 
 Modes ``func`` and ``shift`` give the same arrival at every pin, because they differ only in case
 analysis and clock periods. Both modes define both clocks, and neither ``scan_en`` nor ``test_mode``
 stops a clock, so every register and macro clock pin must see its clock in both modes. ``make
 check-clocks`` fails on a pin that has none, and on a missing input.
 
-The figures come from ``make check-clocks`` on the layouts of the release run. It reads each
-level's routed netlist (``6_final.v``) and the parasitics that the sign-off command extracted from it
-in OpenSTA, one corner and mode a session, with the libraries of the flow's corners and the tile
+The figures come from ``make check-clocks`` on the layouts of the release run of release 1.2 (run
+record Release 1.2). It reads each level's routed netlist (``6_final.v``) and the parasitics that
+the sign-off command extracted from it in OpenSTA, one corner and mode a session, with the libraries of the flow's corners and the tile
 views of that run. The two modes gave identical figures at every level. The top's mean ``clk`` and
-``reg_clk`` arrivals at SS equal those of the sign-off report (516.9 and 77.7 ps).
+``reg_clk`` arrivals at SS equal those of the sign-off report (506.4 and 82.8 ps).
 
 Scan
 ----
@@ -682,9 +684,8 @@ transition limit keeps plausible on every net of the block. The chip's own analy
 coupling between the chip's wires over the block and the block's top layers (M7 and the tiles'
 free third of M6), which neither level's parasitics hold.
 
-The bounds of the layouts of commit fd96924 (run record Crosstalk closure), in ps, with the number
-of ends below 0. The layouts of that commit failed the top's transition limit at sign-off, and the
-layouts that mend it have not yet been bounded by this check:
+The bounds of the layouts of the release run of release 1.2 (run record Release 1.2), in ps, with
+the number of ends below 0:
 
 .. list-table::
    :header-rows: 1
@@ -697,24 +698,27 @@ layouts that mend it have not yet been bounded by this check:
      - Early bound, FF, ``shift``
    * - ``afs_tile``
      - +8.2
-     - +7,222.6
-     - 0.0
-     - 0.0
+     - +7,221.6
+     - -0.6 (1)
+     - -0.6 (1)
    * - ``afs_top``
-     - -66.6 (112)
-     - +587.6
-     - -32.1 (60)
-     - -32.1 (60)
+     - +0.6
+     - +421.6
+     - -30.1 (104)
+     - -30.1 (104)
    * - flat
-     - -128.8 (664)
-     - +586.5
-     - -51.4 (222)
-     - -51.4 (222)
+     - -120.7 (894)
+     - +420.7
+     - -61.0 (241)
+     - -61.0 (241)
 
-The top's and the flat design's bounds are not met and stand as open items. The worst early end is
-the pixel input ``pix_sol`` into ``u_pixel_input.sol_q``, and register paths into the registers
-whose clocks arrive late miss too, so a chip that drives the pixel inputs later than the budget's
-minimum of 0 ps gains margin on the first kind only.
+The top's late bound is met. The tile's early bound, the top's early bound and the flat design's
+late and early bounds are not, and stand as open items. The worst early end at the top and in the
+flat design is the input ``lens_ready`` into ``u_tracker.lens_valid``, and other input and register
+paths into registers whose clocks arrive late miss too, so a chip that drives the inputs later than
+the budget's minimum of 0 ps gains margin on the first kind only. The worst flat late end runs from
+``u_broadcast.channel_last[0]`` into ``u_tile_r1_l3/span_last_q``. The tile's one early end runs from
+``hist_beat[42]`` to ``u_fir.hist_pixels[280]``, inside the tile.
 
 The clock nets of both levels that the tree builder left without a rule are routed at twice the
 layer's spacing (non-default rule ``clock_spacing``), and the upper levels of each tree keep the
@@ -731,6 +735,11 @@ Each item names the run that shows it. The release run is ``make signoff`` of a 
 ``make signoff`` of commit 2d5b872, whose layouts were built before the tile flow of commit efd25b7
 and the top flow of commit a80cb06, and only its scan check is cited here. The release run of
 release 1.0 is recorded in the run record Release 1.0.
+
+The items below give the figures of the release run of release 1.1, which they name. They were not
+measured again item by item on the layouts of release 1.2; release 1.2's figures for each target
+are in Merula-AFS release notes, section Release 1.2, and its crosstalk bounds in section Crosstalk
+above.
 
 .. list-table::
    :header-rows: 1

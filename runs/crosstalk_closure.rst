@@ -203,6 +203,112 @@ them (2.5% more).
 The sign-off figures at factor 1 of the same runs: tile setup +29.4 ps and hold +3.9 ps, 3.694 mW,
 59.6% utilization; top setup +7.7 ps and hold +12.8 ps; flat setup +8.2 ps and hold +3.9 ps.
 
+Release layouts
+---------------
+
+The table above is of the layouts of fd96924, whose top failed its transition limit in the first
+release run (run record Release 1.2). Two changes to the repair after routing followed: each round
+ends with a repair of transitions (commit 56567f4, at both levels), and the top's repair routes
+again only the nets whose pins changed (commit 9f796aa), because routing a clock leaf anew after a
+threshold swap of two of its registers had put its far sinks over the clock transition limit. The
+first change also runs in the tile, so the tile, its views and the top's synthesis changed with it.
+
+``make check-crosstalk`` in the release run of 9f796aa, whose layouts the release run of 0cd9370
+repeated byte for byte:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 12 12 12 28
+
+   * - Level
+     - Mode
+     - Bound
+     - 1.1 (ps)
+     - fd96924 (ps)
+     - 1.2 release (ps)
+     - Worst path in the 1.2 release
+   * - ``afs_tile``
+     - func
+     - late, SS
+     - -9.0
+     - +8.2
+     - +8.2
+     - ``u_fir.gen_coef[2].product_low[6]`` within the product stage
+   * - ``afs_tile``
+     - func, shift
+     - early, FF
+     - +0.5
+     - 0.0
+     - -0.6 (1 end)
+     - ``hist_beat[42]`` to ``u_fir.hist_pixels[280]``
+   * - ``afs_top``
+     - func
+     - late, SS
+     - -123.2
+     - -66.6
+     - +0.6
+     - ``pix_data[15]`` to ``u_pixel_input.data_q[15]``
+   * - ``afs_top``
+     - func, shift
+     - early, FF
+     - -25.0
+     - -32.1
+     - -30.1 (104 ends)
+     - ``lens_ready`` to ``u_tracker.lens_valid``
+   * - flat
+     - func
+     - late, SS
+     - -320.4
+     - -128.8
+     - -120.7 (894 ends)
+     - ``u_broadcast.channel_last[0]`` to ``u_tile_r1_l3/span_last_q``
+   * - flat
+     - func, shift
+     - early, FF
+     - -45.1
+     - -51.4
+     - -61.0 (241 ends)
+     - ``lens_ready`` to ``u_tracker.lens_valid``
+
+The top's late bound is met, with 0.6 ps to spare. The repair's own view of the top read -44.5 ps
+late and -37.3 ps early before its first round and -1.1 ps and -27.2 ps after its sixth; the early
+bound did not close, for the cause given above (input and register paths into late-clocked
+registers, whose setup at SS leaves no room). The tile's early bound fell from 0.0 to -0.6 ps on one
+end with the transition repair, and stands in ``signoff/pending`` beside the top's and the flat
+design's bounds. The flat bounds follow the tiles' own trees and the couplings that neither level's
+repair sees.
+
+The same check failed on one comparison of its own, which is no bound: its factor 1 run of the flat
+design in mode ``func`` at FF read setup +234.2 ps, where ``make afs_top-flat-timing`` read
++207.6 ps, both on the output ``scan_out[1]`` from ``u_tile_r0_l3/u_accum.acc_energy[19]``, beyond
+the flat tolerance of 6 ps. On the layouts of fd96924 that output was not the worst setup end at
+FF, and the two agreed within 0.1 ps. Both name ``u_pixel_input.frame_count[4]`` as the budget's
+reference register. The flat timing runs in the layout tool's timer, which took that register's
+early arrival (253.2 ps) as the capture edge with 13.6 ps of reconvergence credit; the check moves
+the budget onto its virtual clock at the register's late arrival (293.4 ps), as sign-off's timer
+reads the budget at each level, where the check's factor 1 runs equal sign-off within 0.001 ps. The
+difference, 26.5 ps, is the path's.
+
+Two changes to the flat timing were tried on the release layouts and not kept, because neither
+made the comparison pass. Run in OpenSTA with one corner a session, the flat timing gave +234.2 ps
+setup at FF in mode ``func``, as the check, but in mode ``shift`` 30.6 and 15.5 ps of hold at SS and
+FF against the check's 21.6 and 4.3 ps: OpenSTA resolves the shift-mode budgets to another register
+(``u_record_b0.memory_write``). With both runs moved to the register that sign-off's timing of the
+top names (``u_reg_file.act_coefficient[248]``), the check's virtual-clock form and its
+``-reference_pin`` form of the flat design parted by 9.5 ps of setup and 4.7 ps of hold at FF. The
+flat comparison therefore rests on which register the budgets count from and how each timer reads
+it; the check was not loosened, and it fails in the release run.
+
+An earlier working-copy build of 9f796aa's top on older tile views gave -51.0 ps late and -7.5 ps
+early at the top, and -116.9 and -40.8 ps flat. Between those layouts and the release layouts the
+bounds moved by up to 51 ps on an unchanged flow, so a single layout's bound is a loose guide to the
+next.
+
+The router's coupling model (``make crosstalk-estimate``, mode ``func``) on the release layouts:
+top setup -66.2 ps at SS (55 ends) and hold -20.1 ps at FF (75 ends), -38.4 ps at SS; tile setup
+-17.0 ps at SS (24 ends) and hold +0.4 ps at FF. With the model off: top +29.5 ps and +12.6 ps, tile
++18.7 ps and +9.0 ps.
+
 Not done
 --------
 

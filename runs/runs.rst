@@ -308,3 +308,31 @@ that stock blocks show, and area is the placed cell area without fill and taps.
      -
      -
      -
+   * - the same layout, whole sign-off with ``--record`` (run record Release 1.2)
+     - routed, GDS; SIGNOFF FAIL on the clock transition limit at TT (70.9 ps on one leaf, 60 ps)
+     - +19.5
+     - 0
+     - +10.5
+     -
+     - 0
+     -
+   * - ``make signoff`` with ``--release``, release run of 9f796aa (run record Release 1.2)
+     - routed, GDS, whole sign-off of each level; tile SIGNOFF PASS, top SIGNOFF FAIL on the record
+       check only (setup 21.7 ps from the recorded figure)
+     - +29.4 (tile), +29.4 (top)
+     - 0
+     - +9.0, +12.6
+     -
+     - 0
+     - 1,654 (tile), 5,079 (top)
+   * - ``make signoff`` with ``--release`` and ``make handoff``, release run of 0cd9370 (run record
+       Release 1.2)
+     - routed, GDS, whole sign-off of each level; SIGNOFF PASS twice; own checks passed but
+       ``check-crosstalk``; views written, view check passed (4.3 ps), no manifest; DEFs
+       byte-identical to the run of 9f796aa
+     - +29.4 (tile), +29.4 (top)
+     - 0
+     - +9.0, +12.6
+     -
+     - 0
+     - 1,654 (tile), 5,079 (top)

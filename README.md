@@ -11,46 +11,48 @@ sixteen times, and the control top `afs_top` with four `fakeram_256x64` SRAMs.
 ![routed afs_top](doc/images/afs_top.png)
 
 **Release 1.2 is the commit that holds this README.** Its RTL, constraints, flow and checks are
-those of commit fd96924; the commits after it add the pending rows of the six crosstalk bounds that
-stay open, documents, run records and the layout pictures. Release 1.1 is commit 9192588 and release
-1.0 commit 35455b8, and each builds as before from its commit. Release 1.2 bounds crosstalk, which no
+those of commit 0cd9370; the commits after it change only `signoff/pending`, whose rows
+they give for the release layouts, documents, run records and the layout pictures. Release 1.1 is commit 9192588 and release 1.0
+commit 35455b8, and each builds as before from its commit. Release 1.2 bounds crosstalk, which no
 sign-off step times, with an own check of `make signoff` (`make check-crosstalk`: sign-off's
 parasitics with each coupling capacitor grounded at factor 2 on late paths and 0 on early paths, in
 on-chip variation), and lays out both levels against it with planned repeaters on the top's channel
 nets, double spacing on the clock nets and a repair after routing. It changes no function, port,
-outline or cycle of latency. The release run of fd96924 (`make signoff` in a clean clone beside the working copy, run record Release 1.2) gave SIGNOFF PASS for `afs_tile` under the release bars but SIGNOFF FAIL for `afs_top`: its transition limit failed on 18 pins at SS (worst 238.5 ps against 150 ps), left by the repair after routing. The repair now ends each round with a repair of transitions; that layout has had no release run, so **release 1.2 is not signed off**, and release 1.1 stays the signed-off release. Merula-AFS release notes give each target's figure in
+outline or cycle of latency. The release run of 0cd9370 (`make signoff` in a clean clone beside the working copy, run record Release 1.2) gave SIGNOFF PASS for both levels under the release bars, but the own crosstalk check failed (`signoff: 12 passed, 1 failed`), seven crosstalk bounds are open, and `make handoff` wrote the views and passed its view check but refused to write the manifest of a failed run, so **release 1.2 does not meet all its targets** (section Closed and open). Merula-AFS release notes give each target's figure in
 releases 1.1 and 1.2, every change and what is open, and Merula-AFS integration notes are the chip
 team's manual (both in `doc/`). The tools that run each step, and their versions, are in
 `tools/README.rst`; the sign-off command, `signoff`, is a tool that the project needs.
 
 ## Targets and results
 
-Every figure below comes from the release run of 9192588, with release 1.0's in parentheses where
-release 1.1 moved it.
+Every figure below comes from the release run of 0cd9370 (run record Release 1.2), with release
+1.1's in parentheses where release 1.2 moved it.
 
 | target | limit | afs_tile | afs_top |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps | setup +36.3 ps (+26.8), hold +10.0 ps (+6.4) | setup +47.1 ps (+43.1), hold +8.1 ps (+6.0); flat timing +36.3 ps setup (+26.7), +4.0 ps hold (+4.0) |
+| core clock at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps | setup +29.4 ps (+36.3), hold +9.0 ps (+10.0) | setup +29.4 ps (+47.1), hold +12.6 ps (+8.1); flat timing +29.4 ps setup (+36.3), +4.3 ps hold (+4.0) |
+| crosstalk, late bound at SS and early bound at FF (`make check-crosstalk`) | 0 ps | +8.2 ps late (-9.0); -0.6 ps early on one end (+0.5), pending | +0.6 ps late (-123.2); -30.1 ps early (-25.0), pending; flat -120.7 ps late (-320.4) and -61.0 ps early (-45.1), pending |
 | clock gates, setup and hold of the enables | in the slack figures above | met | met |
 | register-port clock, scan shift | 4.0 ns, 10 ns | shift met | met in both modes |
-| power, typical corner, workload (goal) | tile 3.70 mW, chip 97 mW | 3.69 mW (4.93) | 87.2 mW (114.3), with 3.69 mW a tile and the SRAMs' 3 mW each on top of their Liberty power |
-| data transitions | 150 ps | 114.7 ps (181.2) | 122.9 ps (312.7) |
+| power, typical corner, workload (goal) | tile 3.70 mW, chip 97 mW | 3.694 mW | 87.6 mW (87.2), with 3.69 mW a tile and the SRAMs' 3 mW each on top of their Liberty power |
+| data transitions | 150 ps | 114.3 ps (114.7) | 133.6 ps (122.9) |
+| clock transitions at TT | 60 ps | 35.5 ps | 36.7 ps |
 | sustained pixel rate | at least 4,000 pixels per kilocycle | | 4,000 (workload run) |
 | readout and tracker in the blank | at most 327,680 cycles | | 89 cycles |
 | latency, last pixel to record written | at most 24 cycles | | 21 (`make check-latency`) |
 | outline at RTL freeze (goal) | tile 2,960 um2, top 90,100 um2 | 2,959.7 um2 | 90,091.4 um2 |
-| tile shape and utilization | 3:1 at 58% | 93.69 x 31.59 um, 59.7% (57.9%) | |
+| tile shape and utilization | 3:1 at 58% | 93.69 x 31.59 um, 59.6% (59.7%) | |
 | pin sides, M6 third, channels | south; free third; at most 10 um | met (floorplan check) | channels 9.99 um, pins by side, met |
 | routing layers | tile M1-M6, top M1-M7, power M8-M9 | met | met |
-| SLVT share | at most 32% | 16.2% (14.6) | 7.2% (7.4) |
-| static IR drop | 1.0% tile, 2.0% top | 0.30% VDD, 0.29% VSS (0.34%, 0.28%) | 1.67% VDD, 1.47% VSS (1.71%, 1.69%) |
+| SLVT share | at most 32% | 16.4% (16.2) | 5.1% (7.2) |
+| static IR drop | 1.0% tile, 2.0% top | 0.30% VDD, 0.29% VSS | 1.67% VDD, 1.47% VSS |
 | slice plan on the routed tile | every datapath register in its region | 1,585 of 1,585 | |
 | scan chains, shift simulation | four a tile; the top's through each tile row, its own, `reg_clk` apart | 453, 453, 453 and 450 flops | 20 chains shifted 200 bits each, none wrong |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock; LVS passes | 0 beyond stock on 188 of 940 windows, and on about 373 in four draws; LVS passes |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 26 of 30 and 15 of 20 (27, 17) | lines 99.4%, branches 97.6% (98.7%); 26 of 30 and 18 of 20 (19) |
-| clock insertion (mean arrival at the registers, SS) and skew | none; given to the chip | 249.5 ps (182.4), skew 16.9 ps (9.2) | 516.9 ps (425.7), skew 30.9 ps (22.7); `reg_clk` 77.7 ps (71.3) |
-| placed cells (planned) | tile 20,000, top 14,000 | 10,884 (10,590) | 32,473 of its own (26,750) |
-| hand-off views | every view, with a manifest | GDS, abstract, Liberty at three corners, netlist, SPEF, constraints | the same; the top's views within 1.8 ps of the routed top's port timing (tolerance 5 ps; 4.3) |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock; LVS passes | 0 beyond stock on 188 of 940 windows; LVS passes |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 26 of 30 and 15 of 20 | lines 99.4%, branches 97.6%; 26 of 30 and 18 of 20 |
+| clock insertion (mean arrival at the registers, SS) and skew | none; given to the chip | 251.1 ps (249.5), skew 19.4 ps (16.9) | 506.4 ps (516.9), skew 75.1 ps (30.9); `reg_clk` 82.8 ps (77.7) |
+| placed cells (planned) | tile 20,000, top 14,000 | 10,841 (10,884) | 39,994 of its own (32,473) |
+| hand-off views | every view, with a manifest | GDS, abstract, Liberty at three corners, netlist, SPEF, constraints | the same; the top's views within 4.3 ps of the routed top's port timing (tolerance 5 ps); no manifest, since the own crosstalk check failed |
 
 The top's drop is measured from the SoC's bumps, taken as a regular array every 50 um on each rail
 with a 16 um pad each (the specification's power section gives the array, and
@@ -60,25 +62,27 @@ runs matched the figures recorded in `runs/signoff.csv`.
 
 ## Closed and open
 
-Release 1.2 closed: the tile's crosstalk bounds (+8.2 ps late, 0.0 ps early, in both modes), the
-own check that measures them at every level, mode and corner and in the flat design (seen to fail on
-each bad input), the covered extractions that give the flat bound the coupling between the top's
-buses and the tile nets under them, the top's channel paths, which no longer lead its late bound
-(-123.2 to -66.6 ps), and the tile's timing views, which are now written without the router's joint
-timing of inputs on one signal. Release 1.1 closed the power goals, the clock gates, the data
-transition limit and the hand-off's view check. Merula-AFS release notes list every open item, and
-the integration notes, section Known limitations and open items, give each with the run that shows
-it. In short:
+Release 1.2 closed: the top's late crosstalk bound (+0.6 ps, from -123.2 ps in release 1.1), the
+tile's late bound (+8.2 ps), the own check that measures the bounds at every level, mode and corner
+and in the flat design (seen to fail on each bad input), the covered extractions that give the flat
+bound the coupling between the top's buses and the tile nets under them, and the tile's timing
+views, which are now written without the router's joint timing of inputs on one signal. Release 1.1
+closed the power goals, the clock gates, the data transition limit and the hand-off's view check.
+Merula-AFS release notes list every open item, and the integration notes, section Known limitations
+and open items, give each with the run that shows it. In short:
 
-- Six crosstalk bounds are not met and stand in `signoff/pending`: the top's late bound in mode
-  `func` (-66.6 ps) and its early bound (-32.1 ps), and the flat design's late bound (-128.8 ps)
-  and early bound (-51.4 ps), all on the layouts of fd96924. Planned repeaters, clock spacing, four-spacing trunks and a repair
-  after routing were tried; the top's tree, whose own coupling spreads launch and capture, and the
-  tiles' trees in the flat design now set them (run record Crosstalk closure). `make signoff`
-  passes with them listed; sign-off itself has no crosstalk step.
-- The top's release run failed its transition limit (above); the fix has had no release run.
-- The tile meets its power goal with 0.006 mW to spare and its utilization bound with 0.4 points,
-  and its early crosstalk bound with none. The top's setup at factor 1 is +7.7 ps.
+- Seven crosstalk bounds are not met and stand in `signoff/pending`: the tile's early bound
+  (-0.6 ps on one end, in both modes), the top's early bound (-30.1 ps, both modes), and the flat
+  design's late bound (-120.7 ps) and early bound (-61.0 ps, both modes), on the release layouts.
+  Planned repeaters, clock spacing, four-spacing trunks and a repair after routing were tried;
+  input and register paths into late-clocked registers, whose setup leaves no room for hold
+  buffers, and the tiles' trees in the flat design now set them (run record Crosstalk closure).
+  Sign-off itself has no crosstalk step.
+- `make check-crosstalk` failed in the release run: besides the rows that the run read from the
+  earlier layouts, its factor 1 run of the flat design read setup at FF 26.6 ps above the flat
+  timing on the output `scan_out[1]`, for a cause not found. `make signoff` therefore ended with one failed step, and `make handoff` wrote every view and passed its view check (4.3 ps) but wrote no manifest.
+- The tile meets its power goal with 0.006 mW to spare and its utilization bound with 0.4 points.
+  The top's clock skew at SS rose to 75.1 ps (30.9 ps in release 1.1).
 - The bound takes sign-off's parasitics, whose 0.1 fF coupling threshold books small couplings as
   ground; only the flat bound's covered extractions use no threshold.
 - The tile's own mutant check caught 26 of 30 and 15 of 20, at most one above its bars (design
@@ -87,7 +91,7 @@ it. In short:
   not checked in this release.
 - Figures through the SRAMs rest on the kit's typical-only view and are estimates, and the kit
   gives the SRAM no layout.
-- The design is about 211,500 placed cells against the planned 334,000. Nothing was added to
+- The design is about 213,500 placed cells against the planned 334,000. Nothing was added to
   reach the plan.
 
 ## RTL freeze
@@ -124,9 +128,9 @@ the tile's clock gates bound in (`make check-gating`), the testbench with mutant
 sign-off command, the
 tile through global placement with its flow checks and the equivalence proof of the placed netlist,
 the top through detailed placement on views of that tile, the floorplan and scan check of both
-placed levels, and the early sign-off run of each level. It took 30 minutes on a clean clone of
-5f22370 with an empty home folder and `SIGNOFF_THREADS=4` ("ci: 10 passed, 0 failed"), 20 of them
-in the testbench's mutants.
+placed levels, and the early sign-off run of each level. It took 34 minutes on a clean clone of
+77f0f30 with an empty home folder and `SIGNOFF_THREADS=4`, beside a release run ("ci: 10 passed,
+0 failed"), 21 of them in the testbench's mutants.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command with `--release` on the tile
 and then on the top, and then the project's own checks: latency probe, four-state reset run (with a
@@ -135,7 +139,9 @@ generator (`make check-reference`, which reads the history of a clone), the comp
 release 1.0 (`make check-gating`), SLVT
 share, scan shift through every chain, flat timing across
 the hierarchy, clock arrival and skew at every register and macro clock pin (`make check-clocks`),
-and the floorplan, scan and slice checks of the routed layouts. Each own check was seen to fail on a
+the covered extractions of both levels (`make covered-parasitics`), the crosstalk bounds of
+both levels and the flat design (`make check-crosstalk`, which ends open only on the bounds listed
+in `signoff/pending`), and the floorplan, scan and slice checks of the routed layouts. Each own check was seen to fail on a
 bad input (run record Own checks on bad inputs). The release bars compare the figures with
 `runs/signoff.csv`, which a run without `--release` and with `SIGNOFF_FLAGS=--record` writes after
 a change that moves them. Single levels and stages are built with `make afs_tile-<stage>` and
