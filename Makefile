@@ -61,10 +61,15 @@ afs_tile-picture: afs_tile-final-def
 # timing across both levels, from each level's routed netlist and the sign-off command's parasitics
 # The flow's own extraction differs from sign-off's by up to 22 ps on the top's port paths, so the
 # flat run and the clock arrivals read sign-off's, and run after it.
-# The port delays count from the register that sign-off's timing of the top takes as the mean
-# arrival, named in constraints resolved on the top with its tile views. In the flat design the
-# tile flops would pull the mean about 35 ps later than the top's own registers, which the chip's
-# tree does not follow (integration notes, section Clock insertion).
+# The port budgets are the ones that sign-off times the top against: they count from the register
+# that sign-off's timing of the top names for each mode and corner, at that register's arrival in
+# the top with its tile views. The factor 1 run of the crosstalk bound's script writes them for
+# each mode and corner as constraints on ideal outside clocks (its top-level run of the same
+# inputs equals sign-off's slack). In the flat design the tile flops would pull a mean arrival
+# about 35 ps later than the top's own registers, which the chip's tree does not follow
+# (integration notes, section Clock insertion), and timers read a reference pin differently: the
+# router's timer takes its early arrival with reconvergence credit, sign-off's the late one.
+# Each mode and corner then runs in a session of its own.
 afs_top_FLAT_REPORTS = $(BUILD_DIR)/afs_top/flat
 afs_tile_FINAL = $(BUILD_DIR)/afs_tile/orfs/results/asap7/afs_tile/base/6_final
 afs_top_FINAL = $(BUILD_DIR)/afs_top/orfs/results/asap7/afs_top/base/6_final
@@ -75,21 +80,26 @@ signoff_spef_test = for file in $(call signoff_spef,afs_tile) $(call signoff_spe
 afs_top-flat-timing:
 	@$(signoff_spef_test)
 	mkdir -p $(afs_top_FLAT_REPORTS)
-	for mode in func shift; do \
-		TIMING_MODE=$$mode LIB_FILES="$$(TILE_VIEWS=$(BUILD_DIR)/afs_tile/views $(call orfs,afs_top) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
-		NETLIST=$(afs_top_FINAL).v DESIGN=afs_top SPEF=$(call signoff_spef,afs_top) \
-		MODE_SDC=$(CURDIR)/constraints/afs_top_$$mode.sdc SDC_OUT=$(afs_top_FLAT_REPORTS)/$$mode.resolved.sdc \
-		$(STA) -no_splash -threads 1 -exit flow/scripts/mode_sdc.tcl > $(afs_top_FLAT_REPORTS)/$$mode.sdc.log 2>&1 \
-		|| { tail -n 3 $(afs_top_FLAT_REPORTS)/$$mode.sdc.log; exit 1; }; \
-		SLOW_LIB_FILES="$(filter-out %afs_tile_slow.lib,$(call level_setting,afs_top,SLOW_LIB_FILES))" \
-		FAST_LIB_FILES="$(filter-out %afs_tile_fast.lib,$(call level_setting,afs_top,FAST_LIB_FILES))" \
+	rm -f $(afs_top_FLAT_REPORTS)/*
+	for mode in func shift; do for corner in SS FF; do \
+		case $$corner in (SS) setting=SLOW; name=slow ;; (FF) setting=FAST; name=fast ;; esac; \
+		budgets=$(afs_top_FLAT_REPORTS)/$$mode.$$corner.budgets; \
+		DESIGN=afs_top NETLISTS=$(afs_top_FINAL).v LIB_FILES="$(call xt_check_libs,afs_top,$${setting})" \
+		LEVEL=afs_top MODE=$$mode CORNER=$$corner TIMING_MODE=$$mode FACTORS=reference STAGE=reference \
+		XT_SDC=$(CURDIR)/constraints/afs_top_$$mode.sdc XT_REPORT=$$budgets \
+		MAX_SPEF=$(call signoff_spef,afs_top) MIN_SPEF=$(call signoff_spef,afs_top) \
+		SIGNOFF_FACTS=$(SIGNOFF_OUT)/afs_top/timing/$$mode/$$corner/sta.tsv \
+		$(xt_check_run) > $$budgets.log 2>&1 || { tail -n 3 $$budgets.log; exit 1; }; \
+		test -s $$budgets.outside.sdc || { echo "no $$budgets.outside.sdc"; exit 1; }; \
+		LIB_FILES="$(call xt_check_flat_libs,$${setting})" \
 		TILE_NETLIST=$(afs_tile_FINAL).v TILE_SPEF=$(call signoff_spef,afs_tile) \
 		TOP_NETLIST=$(afs_top_FINAL).v TOP_SPEF=$(call signoff_spef,afs_top) \
-		MODE=$$mode MODE_SDC=$(afs_top_FLAT_REPORTS)/$$mode.resolved.sdc FLAT_REPORTS=$(afs_top_FLAT_REPORTS) \
+		MODE=$$mode CORNER=$$name MODE_SDC=$$budgets.outside.sdc FLAT_REPORTS=$(afs_top_FLAT_REPORTS) \
 		$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit flow/scripts/flat_timing.tcl \
-		> $(afs_top_FLAT_REPORTS)/$$mode.log 2>&1 || exit 1; \
-		cat $(afs_top_FLAT_REPORTS)/$$mode.summary.txt; \
-	done
+		> $(afs_top_FLAT_REPORTS)/$$mode.$$name.log 2>&1 || { tail -n 3 $(afs_top_FLAT_REPORTS)/$$mode.$$name.log; exit 1; }; \
+		cat $(afs_top_FLAT_REPORTS)/$$mode.$$name.summary.txt; \
+	done; cat $(afs_top_FLAT_REPORTS)/$$mode.slow.summary.txt $(afs_top_FLAT_REPORTS)/$$mode.fast.summary.txt \
+		> $(afs_top_FLAT_REPORTS)/$$mode.summary.txt; done
 
 # clock arrivals at the register and macro clock pins of each level, one session a corner and mode
 # The flat level is the top with its tiles as routed netlists, so it loads no tile view. It runs in
@@ -231,17 +241,18 @@ covered-parasitics:
 # each coupling capacitor grounded at a Miller factor (scripts/miller_spef.py). Late paths read the
 # factor 2 copy and early paths the factor 0 copy, in on-chip variation with reconvergence
 # pessimism removed: setup must hold at SS and hold at FF. A factor 1 run of each level, mode and
-# corner must give sign-off's slack, and for the flat level the slack with the reference pins and,
-# within XT_FLAT_TOLERANCE, the flat timing's.
+# corner must give sign-off's slack, and for the flat level the slack with sign-off's parasitics and,
+# within XT_FLAT_TOLERANCE, the flat timing's. The flat level reads the port budgets that the flat
+# timing wrote, which must be those of the top's own reference run.
 # The flat bound reads XT_TILE_SPEF in every tile and XT_TOP_SPEF in the top, so that extractions
 # with the other level's wires can be swapped in. Its factor 1 run always reads sign-off's.
 XT_CHECK_OUT ?= $(BUILD_DIR)/crosstalk_check
 XT_CHECK_JOBS ?= 4
 XT_TILE_SPEF ?= $(COVER_OUT)/afs_tile.folded.spef
 XT_TOP_SPEF ?= $(COVER_OUT)/afs_top.folded.spef
-# The flat timing reads the kit's clock gate models unchanged and leaves recovery, removal and
-# clock gating checks off. On release 1.1 it differed from the factor 1 run by up to 5.8 ps.
-XT_FLAT_TOLERANCE ?= 6
+# The flat timing reads the port budgets and clock gate models that the check reads and prints its
+# slacks to 0.1 ps. On the release layouts of 1.2 it equalled the factor 1 run within 0.05 ps.
+XT_FLAT_TOLERANCE ?= 0.1
 XT_CHECK_LEVELS ?= afs_tile afs_top flat
 XT_CHECK_SDC_DIR ?= $(CURDIR)/constraints
 xt_check_views = $(BUILD_DIR)/afs_tile/views
@@ -265,7 +276,7 @@ define xt_check_level
 	case $(1) in \
 	(afs_tile) design=afs_tile sdc=$(XT_CHECK_SDC_DIR)/afs_tile.sdc ;; \
 	(afs_top) design=afs_top sdc=$(XT_CHECK_SDC_DIR)/afs_top_$$mode.sdc ;; \
-	(flat) design=afs_top sdc=$(XT_CHECK_OUT)/afs_top.$$mode.SS.reference.resolved.sdc ;; \
+	(flat) design=afs_top sdc=$(afs_top_FLAT_REPORTS)/$$mode.$$corner.budgets.outside.sdc ;; \
 	esac; \
 	if [ $(1) = flat ]; then libs="$(call xt_check_flat_libs,$${setting})"; netlists="$(afs_tile_FINAL).v $(afs_top_FINAL).v"; \
 	else libs="$(call xt_check_libs,$(1),$${setting})"; netlists=$(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base/6_final.v; fi; \
@@ -275,12 +286,12 @@ define xt_check_level
 		MAX_BLOCK_SPEF=$$blockmax MIN_BLOCK_SPEF=$$blockmin $(xt_check_run) > $$out.$$factors.log 2>&1 \
 		|| touch $$out.$$factors.failed; }; \
 	if [ $(1) = flat ]; then \
-		run reference reference $$sdc $(call signoff_spef,afs_top) $(call signoff_spef,afs_top) \
+		run reference bound $$sdc $(call signoff_spef,afs_top) $(call signoff_spef,afs_top) \
 			$(call signoff_spef,afs_tile) $(call signoff_spef,afs_tile); \
-		run bound bound $$out.reference.outside.sdc $(XT_CHECK_OUT)/$(xt_check_flat_top).miller2.spef \
+		run bound bound $$sdc $(XT_CHECK_OUT)/$(xt_check_flat_top).miller2.spef \
 			$(XT_CHECK_OUT)/$(xt_check_flat_top).miller0.spef $(XT_CHECK_OUT)/$(xt_check_flat_tile).miller2.spef \
 			$(XT_CHECK_OUT)/$(xt_check_flat_tile).miller0.spef; \
-		run factor1 bound $$out.reference.outside.sdc $(XT_CHECK_OUT)/afs_top.miller1.spef $(XT_CHECK_OUT)/afs_top.miller1.spef \
+		run factor1 bound $$sdc $(XT_CHECK_OUT)/afs_top.miller1.spef $(XT_CHECK_OUT)/afs_top.miller1.spef \
 			$(XT_CHECK_OUT)/afs_tile.miller1.spef $(XT_CHECK_OUT)/afs_tile.miller1.spef; \
 	else \
 		SIGNOFF_FACTS=$(SIGNOFF_OUT)/$(1)/timing/$$mode/$$corner/sta.tsv \

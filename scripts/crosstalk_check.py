@@ -104,6 +104,15 @@ def read_result(path, label):
     return result
 
 
+def constraint_lines(path):
+    """The lines of a written constraints file without its comments, or None."""
+    try:
+        return [line for line in open(path).read().splitlines() if not line.startswith("#")]
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+        return None
+
+
 def signoff_figures(signoff, level):
     path = os.path.join(signoff, level, "report.json")
     try:
@@ -187,6 +196,19 @@ def main():
                         if math.isinf(result[check][0]):
                             fail(f"{label}: no {check} path (worst slack infinite)")
 
+                if level == "flat":
+                    # The flat runs and the flat timing read the port budgets that the flat timing
+                    # wrote; they must be the budgets that the top's own run wrote and timed
+                    # against sign-off.
+                    budgets = os.path.join(args.flat, f"{mode}.{corner}.budgets.outside.sdc")
+                    top_budgets = os.path.join(args.out, f"afs_top.{mode}.{corner}.reference.outside.sdc")
+                    if "afs_top" not in args.levels:
+                        fail(f"flat {mode} {corner}: the port budgets need the top's run, which was not asked for")
+                    else:
+                        flat_lines, top_lines = constraint_lines(budgets), constraint_lines(top_budgets)
+                        if flat_lines is not None and top_lines is not None and flat_lines != top_lines:
+                            fail(f"flat {mode} {corner}: the port budgets {budgets} differ from the top's {top_budgets}")
+
                 check, side = TARGET[corner]
                 row = {"level": level, "mode": mode, "corner": corner, "check": check, "side": side}
                 bound = results.get("bound")
@@ -227,7 +249,7 @@ def main():
                             own = results["reference"][name][0]
                             if abs(factor1[name][0] - own) > args.tolerance:
                                 fail(f"flat {mode} {corner} factor 1 {name} {factor1[name][0]:.4f} ps differs from "
-                                     f"{own:.4f} ps with the reference pins by more than {args.tolerance} ps")
+                                     f"{own:.4f} ps with sign-off's parasitics by more than {args.tolerance} ps")
                     for name in ("setup", "hold"):
                         got = factor1[name][0]
                         row[f"factor1_{name}"] = got
