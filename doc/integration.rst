@@ -677,6 +677,7 @@ from sign-off's parasitics: every coupling capacitor is grounded at twice its va
 on-chip variation with reconvergence pessimism removed, setup at SS and hold at FF, in modes
 ``func`` and ``shift``. The port budgets count from their reference register's arrival as
 extracted, so the chip's own registers are taken as free of the block's crosstalk. The flat bound
+takes the top's budgets, counted from the registers that sign-off's timing of the top names. The flat bound
 reads the tile extracted with a wire on every track of its free third of M6 and the top's wires
 over it, and the top extracted with every tile's wires under it, both with no coupling threshold.
 A factor of 0 to 2 bounds neighbours whose edges are no faster than the victim's, which the 150 ps
@@ -707,10 +708,10 @@ the number of ends below 0:
      - -30.1 (104)
      - -30.1 (104)
    * - flat
-     - -120.7 (894)
+     - -120.7 (901)
      - +420.7
-     - -61.0 (241)
-     - -61.0 (241)
+     - -49.6 (219)
+     - -49.6 (219)
 
 The top's late bound is met. The tile's early bound, the top's early bound and the flat design's
 late and early bounds are not, and stand as open items. The worst early end at the top and in the
@@ -759,6 +760,9 @@ above.
        count from a register at the mean arrival of the top's own registers, and not from the flat
        level's mean, which counts the tile flops as well (section Clock insertion). The top's
        sign-off leaves +17.3 ps on the path from ``pix_valid`` in mode ``shift`` at the fast corner.
+       From release 1.2 the flat timing reads the budgets as the figures that sign-off times the
+       top against, at the register that sign-off names for each mode and corner, and leaves
+       +29.4 ps of setup and +9.0 ps of hold (release run of 1747f52, run record Release 1.2).
    * - thin hold margin
      - The top's worst hold slack in sign-off is +8.1 ps, from ``reg_wdata[15]`` to
        ``u_reg_bridge.request_wdata_q[15]``, and the tile's is +10.0 ps, on its own scan path from

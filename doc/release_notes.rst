@@ -12,18 +12,18 @@ Release 1.2
 Release 1.2 bounds crosstalk, which no sign-off step times, with an own check of ``make signoff``,
 and lays out both levels against that bound. It changes no function, port, outline or cycle of
 latency. Release 1.2 is the commit that holds these notes. Its RTL, constraints, flow and checks
-are those of commit 0cd9370, and the commits after it change only the pending rows, which
-they give for the release layouts, documents, run records and the layout pictures. Release 1.1 is commit 9192588 and release
-1.0 commit 35455b8, and both stay buildable from their commits.
+are those of commit 1747f52, and the commits after it change only documents, run records, the
+tools notes and the way CI installs its Python packages (``.ci/run``). Release 1.1 is commit
+9192588 and release 1.0 commit 35455b8, and both stay buildable from their commits.
 
 Sign-off
 ~~~~~~~~
 
-The release run built both levels from the RTL to GDS in a clean clone of commit 0cd9370, beside
+The release run built both levels from the RTL to GDS in a clean clone of commit 1747f52, beside
 the working copy so that the sign-off command's lock check compared the limits and the locked
 testbench, and ran ``make signoff`` under the release bars and then ``make handoff``. The run
-record Release 1.2 gives its summary lines, and the two release runs before it, of fd96924 and
-9f796aa, with what each found.
+record Release 1.2 gives its summary lines, and the three release runs before it, of fd96924,
+9f796aa and 0cd9370, with what each found.
 
 .. list-table::
    :header-rows: 1
@@ -40,21 +40,19 @@ record Release 1.2 gives its summary lines, and the two release runs before it, 
        ``check-layout``
      - each passed
    * - ``check-crosstalk``
-     - failed: the pending rows of the commit were those of an earlier layout (the tile's early
-       bound unlisted, the top's met late bound still listed), and its flat factor 1 comparison at
-       FF failed (section Open)
+     - passed, ending ``CROSSTALK OPEN: 7 bounds not met, each on the pending list`` (section Open)
    * - ``make handoff``
-     - 27 files written, VIEW CHECK PASS (4.3 ps against 5 ps); no manifest, which the failed
-       ``make signoff`` run stops
+     - 27 files written, VIEW CHECK PASS (4.3 ps against 5 ps), manifest written
 
-Both levels are signed off under the release bars. ``make signoff`` ended
-``signoff: 12 passed, 1 failed``, the failed step being the own crosstalk check.
+Both levels are signed off under the release bars, and ``make signoff`` ended
+``signoff: 13 passed, 0 failed``. The crosstalk check passes only because each unmet bound stands
+in ``signoff/pending``: seven bounds are not met.
 
 Targets, release 1.1 and 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 figures come from the release run of 9192588 and release 1.2 figures from the release
-run of 0cd9370. Crosstalk bounds are of ``make check-crosstalk``; for release 1.1 they were
+run of 1747f52. Crosstalk bounds are of ``make check-crosstalk``; for release 1.1 they were
 measured on its release layouts (run record Crosstalk closure).
 
 .. list-table::
@@ -76,7 +74,7 @@ measured on its release layouts (run record Crosstalk closure).
    * - flat timing of both levels
      - 909 ps
      - setup +36.3 ps, hold +4.0 ps
-     - setup +29.4 ps, hold +4.3 ps
+     - setup +29.4 ps, hold +9.0 ps
    * - crosstalk, late bound at SS, tile, top and flat (new)
      - 0 ps
      - -9.0, -123.2, -320.4 ps
@@ -84,7 +82,7 @@ measured on its release layouts (run record Crosstalk closure).
    * - crosstalk, early bound at FF, tile, top and flat (new)
      - 0 ps
      - +0.5, -25.0, -45.1 ps
-     - -0.6, -30.1, -61.0 ps
+     - -0.6, -30.1, -49.6 ps
    * - power of a tile, typical corner, workload
      - 3.70 mW
      - 3.694 mW
@@ -132,7 +130,7 @@ measured on its release layouts (run record Crosstalk closure).
    * - hand-off views
      - every view, with its check
      - VIEW CHECK PASS, 1.8 ps
-     - views written, VIEW CHECK PASS, 4.3 ps; manifest refused (failed own check)
+     - every view and the manifest written, VIEW CHECK PASS, 4.3 ps
 
 Changes
 ~~~~~~~
@@ -156,26 +154,30 @@ Changes
   global route and took the tile over its utilization bound.
 - The tile's timing views are written with inputs on one signal timed one by one, as the top's
   hand-off views already were.
+- The flat timing and the crosstalk check's flat level read the port budgets that sign-off times
+  the top against, as numbers on ideal clocks, one mode and corner a session, and the clock gate
+  models without the enable condition that leaves registers behind a gate untimed in mode
+  ``shift``. The flat timing had read the budgets as reference pins, which the router's timer reads
+  at the register's early arrival and sign-off's timer at its late one, so that the check's flat
+  comparison failed by 26.6 ps in the third release run. The flat hold now reads +9.0 ps (+4.3 ps
+  with the earlier form) and the flat early bound -49.6 ps (-61.0 ps).
+- CI installs pytest and docutils in a virtual environment, because the system's Python refuses
+  packages beside its own.
 
 Open
 ~~~~
 
 - Seven crosstalk bounds stand in ``signoff/pending``: the tile's early bound in both modes
-  (-0.6 ps on one end), the top's early bound in both modes (-30.1 ps), and the flat design's late
-  bound in mode ``func`` (-120.7 ps) and early bound in both modes (-61.0 ps). The top's late bound
-  is met (+0.6 ps). What limits each is in the run record Crosstalk closure, section Release
-  layouts.
-- ``make check-crosstalk`` failed in the release run on a comparison of its own: its factor 1 run of
-  the flat design at FF read setup +234.2 ps where the flat timing read +207.6 ps, on the output
-  ``scan_out[1]``; the cause was not found (run record Crosstalk closure, section Release layouts).
-- The rows of ``signoff/pending`` that the release run read were those of the earlier working-copy
-  layouts; the rows were renewed after the run, and the check run again on its outputs with them
-  fails on the comparison above alone.
+  (-0.6 ps on one end), the top's early bound in both modes (-30.1 ps on 104 ends), and the flat
+  design's late bound in mode ``func`` (-120.7 ps on 901 ends) and early bound in both modes
+  (-49.6 ps on 219 ends). The top's late bound is met (+0.6 ps). What limits each is in the run
+  record Crosstalk closure, section Release layouts. The release therefore does not meet its
+  crosstalk target.
 - The bound takes sign-off's parasitics, whose 0.1 fF coupling threshold books small couplings as
   ground; with no threshold the top's capacitance is 3.6% higher. Only the flat bound's covered
   extractions use no threshold.
-- Thin margins: the tile's power goal (0.006 mW to spare), the
-  top's late crosstalk bound (+0.6 ps), flat hold (+4.3 ps).
+- Thin margins: the tile's power goal (0.006 mW to spare) and the top's late crosstalk bound
+  (+0.6 ps).
 - The top's clock skew at SS rose from 30.9 ps in release 1.1 to 75.1 ps; the clock checks pass, and
   the paths behind the rise were not read.
 - The items of release 1.1 that are not named here stay open as listed below.

@@ -214,7 +214,9 @@ threshold swap of two of its registers had put its far sinks over the clock tran
 first change also runs in the tile, so the tile, its views and the top's synthesis changed with it.
 
 ``make check-crosstalk`` in the release run of 9f796aa, whose layouts the release run of 0cd9370
-repeated byte for byte:
+repeated byte for byte. The flat rows of the 1.2 release are those of the release run of 1747f52,
+on the same layouts, with the port budgets described below; its tile and top rows equal the
+ones given:
 
 .. list-table::
    :header-rows: 1
@@ -260,14 +262,14 @@ repeated byte for byte:
      - late, SS
      - -320.4
      - -128.8
-     - -120.7 (894 ends)
+     - -120.7 (901 ends)
      - ``u_broadcast.channel_last[0]`` to ``u_tile_r1_l3/span_last_q``
    * - flat
      - func, shift
      - early, FF
      - -45.1
      - -51.4
-     - -61.0 (241 ends)
+     - -49.6 (219 ends)
      - ``lens_ready`` to ``u_tracker.lens_valid``
 
 The top's late bound is met, with 0.6 ps to spare. The repair's own view of the top read -44.5 ps
@@ -297,7 +299,62 @@ FF against the check's 21.6 and 4.3 ps: OpenSTA resolves the shift-mode budgets 
 top names (``u_reg_file.act_coefficient[248]``), the check's virtual-clock form and its
 ``-reference_pin`` form of the flat design parted by 9.5 ps of setup and 4.7 ps of hold at FF. The
 flat comparison therefore rests on which register the budgets count from and how each timer reads
-it; the check was not loosened, and it fails in the release run.
+it. The check was not loosened, and it failed in the release run of 0cd9370.
+
+The third change was kept (commit 1747f52). The flat design is now timed against the port budgets
+that sign-off times the top against, as numbers rather than as a reference pin for each timer to
+read. The factor 1 run of the top in the bound's own script writes them, for each mode and corner,
+on ideal outside clocks offset by the arrival of the register that sign-off's timing of the top
+names at that corner (the check's top-level runs of the same inputs equal sign-off's slack). The
+flat timing reads those files, one mode and corner a session, and reads the clock gate models
+without the enable condition that, with ``scan_en`` held at 1, leaves the registers behind a gate
+untimed, as sign-off and the check do. The check's flat runs read the same files, fail where they
+differ from the top's own run, and compare their factor 1 slack with the flat timing's within
+0.1 ps, where the tolerance had been 6 ps. On the outputs of the release run of 0cd9370 the check
+then ended ``CROSSTALK OPEN: 7 bounds not met, each on the pending list``, and the release run of
+1747f52 gave the same figures, with the flat timing and the flat factor 1 runs within 0.05 ps at
+every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Mode
+     - Corner
+     - Flat timing setup (ps)
+     - Factor 1 setup (ps)
+     - Flat timing hold (ps)
+     - Factor 1 hold (ps)
+   * - func
+     - SS
+     - +29.4
+     - +29.4275
+     - +21.6
+     - +21.5511
+   * - func
+     - FF
+     - +225.8
+     - +225.8224
+     - +9.0
+     - +8.9964
+   * - shift
+     - SS
+     - +430.5
+     - +430.5451
+     - +21.6
+     - +21.5511
+   * - shift
+     - FF
+     - +686.2
+     - +686.1702
+     - +9.0
+     - +8.9964
+
+With sign-off's reference registers the flat early bound reads -49.6 ps on 219 ends, where the
+flat reference of the earlier check gave -61.0 ps on 241, and the flat hold at factor 1 reads
++9.0 ps, where the flat timing had read +4.3 ps on the same layouts. The late bound is unchanged
+at -120.7 ps, on 901 ends. The flat figures of release 1.1 and fd96924 in the table above were
+taken with the earlier form.
 
 An earlier working-copy build of 9f796aa's top on older tile views gave -51.0 ps late and -7.5 ps
 early at the top, and -116.9 and -40.8 ps flat. Between those layouts and the release layouts the

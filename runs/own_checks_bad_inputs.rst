@@ -624,6 +624,42 @@ A first copy of the tile SDC that cut hold only to registers and outputs left 62
 bound, so the inputs were cut as well. The negative slacks of the table above are the check's own
 failure on real layouts. No run of the check has passed yet, so its pass line was not seen.
 
+From commit 1747f52 the flat timing and the check's flat runs read port budgets that the top's
+reference run writes for each mode and corner (run record Crosstalk closure, section Release
+layouts). The new parts were run on the outputs of the release run of 0cd9370, with ``BUILD_DIR``
+and ``SIGNOFF_OUT`` on a scratch folder that linked that run's results. The whole check ended
+``CROSSTALK OPEN: 7 bounds not met, each on the pending list`` with exit 0, and each bad input
+below was judged by ``scripts/crosstalk_check.py`` on that check's run folder, or by the flat
+timing script run alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 36 6 8
+
+   * - Bad input
+     - Command
+     - Printed on the bad input
+     - Exit
+     - Good run
+   * - copy of the flat timing's folder whose func FF budgets give ``lens_ready`` a minimum input
+       delay 20 ps above the top's
+     - ``python3 scripts/crosstalk_check.py ... --flat bad/flatcopy``
+     - ``CROSSTALK FAIL: flat func FF: the port budgets bad/flatcopy/func.FF.budgets.outside.sdc
+       differ from the top's .../afs_top.func.FF.reference.outside.sdc``
+     - 1
+     - ``CROSSTALK OPEN``, exit 0
+   * - copy of the flat timing's folder with the func FF hold edited from 9.0 to 9.2 ps
+     - ``python3 scripts/crosstalk_check.py ... --flat bad/flatcopy2 --flat-tolerance 0.1``
+     - ``CROSSTALK FAIL: flat func FF factor 1 hold 8.9964 ps differs from flat timing's 9.2000 ps
+       by more than 0.1 ps``
+     - 1
+     - largest difference 0.05 ps
+   * - copy of the func SS budgets with both ``clk`` periods cut from 909 to 870 ps
+     - ``flow/scripts/flat_timing.tcl`` in the router with ``MODE_SDC`` on the copy
+     - ``flat timing of mode func at slow misses setup``, ``func slow setup -9.6 ps hold 21.6 ps``
+     - 1
+     - ``func slow setup 29.4 ps hold 21.6 ps``
+
 The pending rows of ``signoff/pending`` were added later. The check was judged again on the release
 1.1 runs with a pending list that named ``crosstalk:afs_top:func:SS`` and ``crosstalk:afs_tile:func:FF``:
 the first bound was printed as ``CROSSTALK PENDING``, and the second row failed the check with

@@ -1,14 +1,72 @@
 Release 1.2
 ===========
 
-Three release runs were made for release 1.2, each ``make signoff FLOW_THREADS=8`` in a clean clone
+Four release runs were made for release 1.2, each ``make signoff FLOW_THREADS=8`` in a clean clone
 beside the working copy, so that the sign-off command's lock check compared the limits and the
-locked testbench, with an empty ``build/``. The third is the release run of record.
+locked testbench, with an empty ``build/``. The fourth is the release run of record.
+
+Release run of 1747f52
+----------------------
+
+The release run of record built and judged both levels from a clean clone of commit 1747f52, on
+2026-12-27 from 11:27 to 13:58 UTC, with eight flow and six sign-off threads and a CI run beside it
+for part of the time. Commit 1747f52 changes, from the third run's commit, only the flat timing and
+the crosstalk check's flat level, which now read the port budgets that sign-off times the top
+against (run record Crosstalk closure, section Release layouts), and the figures of the pending
+rows of the flat design. It ended ``signoff: 13 passed, 0 failed`` with exit 0. ``make handoff``
+then ran in the same clone, wrote the 27 files of the hand-off views, passed its view check and
+wrote the manifest ("manifest: 27 files, 3 views listed as not written; commit 1747f52...", exit 0).
+The three views listed as not written are those that Merula-AFS integration notes, section Views,
+give with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Result
+   * - ``signoff-tile``
+     - SIGNOFF PASS afs_tile: 28 passed, release bars (record 17 of 17), in 2,369 s with the tile's
+       flow
+   * - ``signoff-top``
+     - SIGNOFF PASS afs_top: 31 passed, release bars (lock, faults 9 of 9, record 18 of 18), in
+       4,353 s with the top's flow
+   * - ``check-latency``, ``check-reset-x``, ``check-reference``, ``check-gating``, ``check-slvt``,
+       ``check-scan``
+     - each passed, as in the run of 0cd9370
+   * - ``afs_top-flat-timing``
+     - passed in 311 s: setup +29.4 ps at SS and hold +9.0 ps at FF in both modes
+   * - ``check-clocks``, ``covered-parasitics``, ``check-layout``
+     - each passed
+   * - ``check-crosstalk``
+     - passed in 753 s, ending ``CROSSTALK OPEN: 7 bounds not met, each on the pending list``; every
+       factor 1 run equal to sign-off within 0.001 ps at the tile and the top, and to the flat
+       timing within 0.05 ps
+   * - ``make handoff``
+     - views written (27 files), VIEW CHECK PASS at 4.3 ps, manifest written; exit 0
+
+From the flat timing and the crosstalk check::
+
+    func slow setup 29.4 ps hold 21.6 ps
+    func fast setup 225.8 ps hold 9.0 ps
+    shift slow setup 430.5 ps hold 21.6 ps
+    shift fast setup 686.2 ps hold 9.0 ps
+    flat      func   SS     late setup      -120.7   901    29.4275    29.4000    21.5511    21.6000
+    flat      func   FF     early hold       -49.6   219   225.8224   225.8000     8.9964     9.0000
+    CROSSTALK OPEN: 7 bounds not met, each on the pending list
+    signoff: 13 passed, 0 failed
+
+The final DEFs of both levels are byte-identical to those of the runs of 0cd9370 and 9f796aa, and
+every figure of both sign-off reports equals that of the run of 0cd9370 but the simulator's run
+time. The bounds of the tile and the top are those of that run; the flat bounds and the flat
+timing's hold differ because the port budgets now count from the registers that sign-off names.
+``make signoff`` passes, but the seven crosstalk bounds of ``signoff/pending`` are not met, so the
+release does not meet its crosstalk target.
 
 Release run of 0cd9370
 ----------------------
 
-The release run of record built and judged both levels from a clean clone of commit 0cd9370, which
+The third release run built and judged both levels from a clean clone of commit 0cd9370, which
 adds to the second run's commit the renewed ``runs/signoff.csv`` and pending rows taken from an
 earlier working-copy layout (commit 77f0f30), neither of which the build reads, on 2026-12-27 from 07:56 to 10:29 UTC, with eight flow and six sign-off threads and other runs
 beside it for part of the time. It ended ``signoff: 12 passed, 1 failed``; the failed step is

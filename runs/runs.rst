@@ -336,3 +336,14 @@ that stock blocks show, and area is the placed cell area without fill and taps.
      -
      - 0
      - 1,654 (tile), 5,079 (top)
+   * - ``make signoff`` with ``--release`` and ``make handoff``, release run of 1747f52 (run record
+       Release 1.2)
+     - routed, GDS, whole sign-off of each level; SIGNOFF PASS twice; every own check passed
+       (``check-crosstalk`` open on its seven pending rows); views, view check (4.3 ps) and
+       manifest written; DEFs byte-identical to the run of 0cd9370
+     - +29.4 (tile), +29.4 (top)
+     - 0
+     - +9.0, +12.6
+     -
+     - 0
+     - 1,654 (tile), 5,079 (top)

@@ -11,27 +11,32 @@ sixteen times, and the control top `afs_top` with four `fakeram_256x64` SRAMs.
 ![routed afs_top](doc/images/afs_top.png)
 
 **Release 1.2 is the commit that holds this README.** Its RTL, constraints, flow and checks are
-those of commit 0cd9370; the commits after it change only `signoff/pending`, whose rows
-they give for the release layouts, documents, run records and the layout pictures. Release 1.1 is commit 9192588 and release 1.0
+those of commit 1747f52; the commits after it change only documents, run records, the tools notes
+and the way `.ci/run` installs its Python packages. Release 1.1 is commit 9192588 and release 1.0
 commit 35455b8, and each builds as before from its commit. Release 1.2 bounds crosstalk, which no
 sign-off step times, with an own check of `make signoff` (`make check-crosstalk`: sign-off's
 parasitics with each coupling capacitor grounded at factor 2 on late paths and 0 on early paths, in
 on-chip variation), and lays out both levels against it with planned repeaters on the top's channel
 nets, double spacing on the clock nets and a repair after routing. It changes no function, port,
-outline or cycle of latency. The release run of 0cd9370 (`make signoff` in a clean clone beside the working copy, run record Release 1.2) gave SIGNOFF PASS for both levels under the release bars, but the own crosstalk check failed (`signoff: 12 passed, 1 failed`), seven crosstalk bounds are open, and `make handoff` wrote the views and passed its view check but refused to write the manifest of a failed run, so **release 1.2 does not meet all its targets** (section Closed and open). Merula-AFS release notes give each target's figure in
+outline or cycle of latency. The release run of 1747f52 (`make signoff` in a clean clone beside the working copy, run record
+Release 1.2) gave SIGNOFF PASS for both levels under the release bars and passed every own check
+(`signoff: 13 passed, 0 failed`), and `make handoff` wrote every view, passed its view check and
+wrote the manifest. Seven crosstalk bounds are not met and stand in `signoff/pending`, which the
+crosstalk check reads, so **release 1.2 does not meet its crosstalk target** (section Closed and
+open). Merula-AFS release notes give each target's figure in
 releases 1.1 and 1.2, every change and what is open, and Merula-AFS integration notes are the chip
 team's manual (both in `doc/`). The tools that run each step, and their versions, are in
 `tools/README.rst`; the sign-off command, `signoff`, is a tool that the project needs.
 
 ## Targets and results
 
-Every figure below comes from the release run of 0cd9370 (run record Release 1.2), with release
+Every figure below comes from the release run of 1747f52 (run record Release 1.2), with release
 1.1's in parentheses where release 1.2 moved it.
 
 | target | limit | afs_tile | afs_top |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps | setup +29.4 ps (+36.3), hold +9.0 ps (+10.0) | setup +29.4 ps (+47.1), hold +12.6 ps (+8.1); flat timing +29.4 ps setup (+36.3), +4.3 ps hold (+4.0) |
-| crosstalk, late bound at SS and early bound at FF (`make check-crosstalk`) | 0 ps | +8.2 ps late (-9.0); -0.6 ps early on one end (+0.5), pending | +0.6 ps late (-123.2); -30.1 ps early (-25.0), pending; flat -120.7 ps late (-320.4) and -61.0 ps early (-45.1), pending |
+| core clock at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps | setup +29.4 ps (+36.3), hold +9.0 ps (+10.0) | setup +29.4 ps (+47.1), hold +12.6 ps (+8.1); flat timing +29.4 ps setup (+36.3), +9.0 ps hold (+4.0) |
+| crosstalk, late bound at SS and early bound at FF (`make check-crosstalk`) | 0 ps | +8.2 ps late (-9.0); -0.6 ps early on one end (+0.5), pending | +0.6 ps late (-123.2); -30.1 ps early (-25.0), pending; flat -120.7 ps late (-320.4) and -49.6 ps early (-45.1), pending |
 | clock gates, setup and hold of the enables | in the slack figures above | met | met |
 | register-port clock, scan shift | 4.0 ns, 10 ns | shift met | met in both modes |
 | power, typical corner, workload (goal) | tile 3.70 mW, chip 97 mW | 3.694 mW | 87.6 mW (87.2), with 3.69 mW a tile and the SRAMs' 3 mW each on top of their Liberty power |
@@ -52,7 +57,7 @@ Every figure below comes from the release run of 0cd9370 (run record Release 1.2
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 26 of 30 and 15 of 20 | lines 99.4%, branches 97.6%; 26 of 30 and 18 of 20 |
 | clock insertion (mean arrival at the registers, SS) and skew | none; given to the chip | 251.1 ps (249.5), skew 19.4 ps (16.9) | 506.4 ps (516.9), skew 75.1 ps (30.9); `reg_clk` 82.8 ps (77.7) |
 | placed cells (planned) | tile 20,000, top 14,000 | 10,841 (10,884) | 39,994 of its own (32,473) |
-| hand-off views | every view, with a manifest | GDS, abstract, Liberty at three corners, netlist, SPEF, constraints | the same; the top's views within 4.3 ps of the routed top's port timing (tolerance 5 ps); no manifest, since the own crosstalk check failed |
+| hand-off views | every view, with a manifest | GDS, abstract, Liberty at three corners, netlist, SPEF, constraints | the same; the top's views within 4.3 ps of the routed top's port timing (tolerance 5 ps); manifest written |
 
 The top's drop is measured from the SoC's bumps, taken as a regular array every 50 um on each rail
 with a 16 um pad each (the specification's power section gives the array, and
@@ -65,22 +70,21 @@ runs matched the figures recorded in `runs/signoff.csv`.
 Release 1.2 closed: the top's late crosstalk bound (+0.6 ps, from -123.2 ps in release 1.1), the
 tile's late bound (+8.2 ps), the own check that measures the bounds at every level, mode and corner
 and in the flat design (seen to fail on each bad input), the covered extractions that give the flat
-bound the coupling between the top's buses and the tile nets under them, and the tile's timing
-views, which are now written without the router's joint timing of inputs on one signal. Release 1.1
+bound the coupling between the top's buses and the tile nets under them, the tile's timing
+views, which are now written without the router's joint timing of inputs on one signal, and the
+flat timing, which now reads the port budgets that sign-off times the top against and agrees with
+the check's flat runs within 0.05 ps. The hand-off views and their manifest are written. Release 1.1
 closed the power goals, the clock gates, the data transition limit and the hand-off's view check.
 Merula-AFS release notes list every open item, and the integration notes, section Known limitations
 and open items, give each with the run that shows it. In short:
 
 - Seven crosstalk bounds are not met and stand in `signoff/pending`: the tile's early bound
   (-0.6 ps on one end, in both modes), the top's early bound (-30.1 ps, both modes), and the flat
-  design's late bound (-120.7 ps) and early bound (-61.0 ps, both modes), on the release layouts.
+  design's late bound (-120.7 ps) and early bound (-49.6 ps, both modes), on the release layouts.
   Planned repeaters, clock spacing, four-spacing trunks and a repair after routing were tried;
   input and register paths into late-clocked registers, whose setup leaves no room for hold
   buffers, and the tiles' trees in the flat design now set them (run record Crosstalk closure).
   Sign-off itself has no crosstalk step.
-- `make check-crosstalk` failed in the release run: besides the rows that the run read from the
-  earlier layouts, its factor 1 run of the flat design read setup at FF 26.6 ps above the flat
-  timing on the output `scan_out[1]`, for a cause not found. `make signoff` therefore ended with one failed step, and `make handoff` wrote every view and passed its view check (4.3 ps) but wrote no manifest.
 - The tile meets its power goal with 0.006 mW to spare and its utilization bound with 0.4 points.
   The top's clock skew at SS rose to 75.1 ps (30.9 ps in release 1.1).
 - The bound takes sign-off's parasitics, whose 0.1 fF coupling threshold books small couplings as
@@ -129,9 +133,9 @@ the tile's clock gates bound in (`make check-gating`), the testbench with mutant
 sign-off command, the
 tile through global placement with its flow checks and the equivalence proof of the placed netlist,
 the top through detailed placement on views of that tile, the floorplan and scan check of both
-placed levels, and the early sign-off run of each level. It took 34 minutes on a clean clone of
-77f0f30 with an empty home folder and `SIGNOFF_THREADS=4`, beside a release run ("ci: 10 passed,
-0 failed"), 21 of them in the testbench's mutants.
+placed levels, and the early sign-off run of each level. It took 32 minutes on a clean clone of
+9c6b898 with an empty home folder and `SIGNOFF_THREADS=4`, beside a release run ("ci: 10 passed,
+0 failed"), 20 of them in the testbench's mutants.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command with `--release` on the tile
 and then on the top, and then the project's own checks: latency probe, four-state reset run (with a
