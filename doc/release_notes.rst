@@ -161,8 +161,8 @@ Changes
   at the register's early arrival and sign-off's timer at its late one, so that the check's flat
   comparison failed by 26.6 ps in the third release run. The flat hold now reads +9.0 ps (+4.3 ps
   with the earlier form) and the flat early bound -49.6 ps (-61.0 ps).
-- CI installs pytest and docutils in a virtual environment, because the system's Python refuses
-  packages beside its own.
+- CI installs pytest in a virtual environment, because the system's Python refuses packages
+  beside its own. It no longer installs docutils, which no test imports.
 
 Open
 ~~~~

@@ -125,8 +125,8 @@ core.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after it installs pytest and docutils in a
-virtual environment (the system's Python takes no packages beside its own). It runs the model's tests, the check that
+The test command is `make ci`, which `.ci/run` calls after it installs pytest in a virtual
+environment (the system's Python takes no packages beside its own). It runs the model's tests, the check that
 the top's supply sources match the bump array (`make check-bumps`), the testbench with the internal
 rules bound in (`make check-rules`), the current RTL against that of release 1.0 with the rules of
 the tile's clock gates bound in (`make check-gating`), the testbench with mutants through the
