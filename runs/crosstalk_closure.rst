@@ -280,6 +280,17 @@ end with the transition repair, and stands in ``signoff/pending`` beside the top
 design's bounds. The flat bounds follow the tiles' own trees and the couplings that neither level's
 repair sees.
 
+The top's worst early end was read stage by stage on the release layouts, in an OpenSTA session of
+the top at FF with sign-off's parasitics and the check's budgets of mode ``func`` (a probe, not
+part of any check). At factor 1 the input ``lens_ready`` reaches ``u_tracker.lens_valid`` with
++34.7 ps of hold. In the bound its four stages (input buffer, repair buffer, an inverter and an
+AO32) take 54.8 ps where they took 85.2 ps, because the input's wires lose their coupling at
+factor 0, and the register's clock, 15 stages from the root with a chain of five single-fanout
+buffers (a BUFx4 and four BUFx3) near its leaf, arrives at 335.8 ps where it arrived at
+302.4 ps, because every stage takes factor 2. The outside clock of the budget is ideal, so no
+reconvergence credit offsets the tree's share. Closing such ends needs delay on the short input paths, where setup at SS allows it, or a
+shorter tree to the registers that capture the inputs.
+
 The same check failed on one comparison of its own, which is no bound: its factor 1 run of the flat
 design in mode ``func`` at FF read setup +234.2 ps, where ``make afs_top-flat-timing`` read
 +207.6 ps, both on the output ``scan_out[1]`` from ``u_tile_r0_l3/u_accum.acc_energy[19]``, beyond
