@@ -133,9 +133,9 @@ the tile's clock gates bound in (`make check-gating`), the testbench with mutant
 sign-off command, the
 tile through global placement with its flow checks and the equivalence proof of the placed netlist,
 the top through detailed placement on views of that tile, the floorplan and scan check of both
-placed levels, and the early sign-off run of each level. It took 32 minutes on a clean clone of
-9c6b898 with an empty home folder and `SIGNOFF_THREADS=4`, beside a release run ("ci: 10 passed,
-0 failed"), 20 of them in the testbench's mutants.
+placed levels, and the early sign-off run of each level. It took 29 minutes on a clean clone of
+a7041f6 with an empty home folder and `SIGNOFF_THREADS=4` ("ci: 10 passed, 0 failed"), 18 of them
+in the testbench's mutants.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command with `--release` on the tile
 and then on the top, and then the project's own checks: latency probe, four-state reset run (with a
