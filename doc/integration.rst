@@ -131,9 +131,11 @@ Clocks
    * - ``reg_clk``
      - 4.0 ns (250 MHz)
      - 10 ns
-     - asynchronous to ``clk``, enters on the north edge
+     - asynchronous to ``clk`` and below 1/1.5 of its frequency, enters on the north edge
 
 Both clocks must run while a reset is asserted, because the resets are synchronous inside the block.
+``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are low and ``reg_rst_n`` is high. Merula-AFS
+specification, section What each reset does, gives the reason for the clock ratio.
 In mode ``func`` the chip holds ``scan_en`` and ``test_mode`` at 0, and in mode ``shift`` at 1.
 
 

@@ -196,11 +196,13 @@ The register port is a four-phase handshake on ``reg_clk``:
 Inside the bridge the ``reg_clk`` side turns the request into a level, the core side sees it through
 two flops, performs the access and raises an acknowledge level, and the ``reg_clk`` side sees that
 through two flops, loads ``reg_rdata`` and raises ``reg_ack``. Both levels return to 0 before the next
-access. A read returns the value that the register held before the ``clk`` edge at which the core
-side performed it. Addresses that are not in the register map, every address from 0x400 upward
-included, read 0 and ignore writes, and both are acknowledged. Writes to read-only registers are
-ignored. ``reg_ack`` rises at about the fourth ``reg_clk`` edge after ``reg_req``, and back-to-back
-accesses take about 24 ns each.
+access. The core side performs the access at the fourth ``clk`` edge after the ``reg_clk`` edge that
+takes the request, or at the fifth where a ``clk`` edge closely follows that ``reg_clk`` edge. A read
+returns the value that the register held before the ``clk`` edge at which the core side performed it.
+Addresses that are not in the register map, every address from 0x400 upward included, read 0 and
+ignore writes, and both are acknowledged. Writes to read-only registers are ignored. ``reg_ack`` rises
+at about the fourth ``reg_clk`` edge after ``reg_req``, and back-to-back accesses take about 24 ns
+each.
 
 
 Register map
@@ -410,7 +412,7 @@ Writing 0 has no effect, so a request cannot be withdrawn.
      - ``overrun``
      - W1C
      - 0
-     - a packet is truncated by the next frame
+     - ``pix_sof`` is taken before the trailer of the packet being read out is offered
    * - [3]
      - ``dropped``
      - W1C
@@ -457,9 +459,13 @@ Writing 0 has no effect, so a request cannot be withdrawn.
      - 0
      - a packet or its tracker run is unfinished
 
-Bits 7:0 are sticky and cleared by writing 1. ``loader_busy`` also reads 1 while the loader makes its
-run after a core reset. Bits 17 to 19 read 0 between frames once the loader, the readout and the
-tracker are idle.
+Bits 7:0 are sticky and cleared by writing 1. A bit is set at the copy edge (``commit_taken``), at
+the edge that ends the frame-end pulse (``dropped``), one edge after the trailer's transfer
+(``frame_done``) or after the position is first offered (``lens_update``), and two edges after the
+edge that takes the ``pix_sof`` (``overrun``, ``not_measured``), after the edge that takes the beat,
+or the idle cycle, that fails a stream check (``stream_error``) or after the trailer's transfer
+(``lens_skip``). ``loader_busy`` also reads 1 while the loader makes its run after a core reset. Bits
+17 to 19 read 0 between frames once the loader, the readout and the tracker are idle.
 
 .. list-table:: IRQ_ENABLE (0x010)
    :header-rows: 1
@@ -755,8 +761,8 @@ Phase-detect sample and its latch
   The latch at a frame-end event takes the sample register and the fresh flag from before its edge.
   A transfer at the frame-end edge itself is not in that latch. It is written to the sample register
   and stays fresh for the next frame. Of several transfers in one frame, the last is used. The
-  tracker of a frame uses the latch as it stands when the tracker runs, and a dropped frame's event
-  also updates it.
+  latch that a tracker run uses is given in Merula-AFS specification, section Phase-detect fusion,
+  and a dropped frame's event also updates it.
 
 Back-pressure and the next frame
   If ``stat_ready`` stays low until the next ``pix_sof`` is taken, the packet is truncated as

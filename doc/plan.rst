@@ -82,6 +82,7 @@ Data flow
 
 A beat carries four 14-bit pixels. Pixel 4b+k of a line is in ``pix_data[14k+13:14k]`` of beat b.
 Within a line ``pix_valid`` is high on every cycle, and at least 8 idle cycles separate two lines.
+``pix_sof``, ``pix_sol``, ``pix_eol`` and ``pix_eof`` count only with ``pix_valid``.
 The top registers each beat at the west edge, forces its data to zero on idle cycles and outside a
 line, and broadcasts it with the span flags to all sixteen tiles.
 
@@ -290,16 +291,17 @@ Frames
 ------
 
 A frame starts when ``pix_sof`` is taken (``pix_valid`` and ``pix_sof`` high at an edge where the core
-is out of reset). The frame is measured if, in that cycle, no frame is in progress and the
-configuration loader is not busy. A frame that is not measured opens no spans and writes no records,
-but it ends and receives a packet like any other. A frame is in progress from its start to its
-frame-end event.
+is out of reset). The frame is measured if, in the cycle after the edge that takes ``pix_sof``, no
+frame is in progress and the configuration loader is not busy. A frame that is not measured opens no
+spans and writes no records, but it ends and receives a packet like any other. A frame is in progress
+from its start to its frame-end event.
 
 The frame-end event is a pulse of one cycle, and frames end in the order in which they started. It
 waits until ``pix_eof`` has been taken, every address FIFO is empty and the last record write is done.
 Counted from the edge that takes ``pix_eof``, the pulse is raised at edge 4 for a frame that is not
 measured. For a measured frame it is raised at edge 4 or at the edge that writes the frame's last
 record, whichever is later, which is edge 21 when the grid's last span ends on the ``pix_eof`` beat.
+A pulse is never raised before the edge that ends the previous frame's pulse.
 Nothing that reads the SRAMs or writes the tiles starts before the event. At the edge that ends the
 pulse the settings banks are copied, the phase-detect sample is latched and the readout starts. The
 frame is still in progress while the pulse is high, so a ``pix_sof`` taken at the edge that raises it
@@ -307,8 +309,9 @@ starts a frame that is not measured.
 
 ``pix_sof`` taken while a frame is in progress starts a new frame, which counts in ``FRAME_COUNT``, is
 not measured and has the stream error. If the frame in progress had not yet had its ``pix_eof``, it is
-closed at that beat and has the stream error too. The stream checks apply from ``pix_sof`` to
-``pix_eof``. Beats after ``pix_eof`` and before the next ``pix_sof`` are ignored and are not errors.
+closed at that beat and has the stream error too, and its end event is counted as if ``pix_eof`` had
+been taken at the edge before. The stream checks apply from ``pix_sof`` to ``pix_eof``. Beats after
+``pix_eof`` and before the next ``pix_sof`` are ignored and are not errors.
 
 Stream checks
 ~~~~~~~~~~~~~
@@ -320,12 +323,14 @@ Each of these events sets the frame's stream error, which is flagged in its trai
 * ``pix_sol`` inside a line,
 * a valid beat outside a line without ``pix_sol``,
 * ``pix_eof`` without ``pix_eol``,
-* a line within the grid's rows (y0 to y0 + ny*h - 1) that ends before beat x0 + nx*wb, checked
-  against the active grid in every frame, measured or not,
+* a line within the grid's rows (y0 to y0 + ny*h - 1) with fewer than x0 + nx*wb beats, or any such
+  line if x0 + nx*wb is above 4,096, checked against the active grid in every frame, measured or not,
 * ``pix_sof`` while a frame is in progress.
 
 A frame that ends before the grid's last line is not a stream error. The windows that were opened
-hold partial sums, and those never opened are sent as zero records with the unopened flag.
+hold partial sums, and those never opened are sent as zero records with the unopened flag. The
+records of a frame in which ``pix_valid`` falls inside a line, ``pix_sol`` comes inside a line or
+``pix_eof`` comes without ``pix_eol`` are not specified.
 
 
 Settings banks
@@ -385,11 +390,13 @@ names that setting, or at a tile reset. The addresses and data of the other band
 Statistics stream
 -----------------
 
-Each frame that is not dropped sends one packet on the statistics port: a header, the records of
-each band enabled in the readout bank (band 0 first, windows in raster order r = 0 to ny-1,
-c = 0 to nx-1), and a trailer with ``stat_last``. A measured packet has 2 + (enabled bands) x nx x ny
-beats, at most 1,026. The frame number is ``FRAME_COUNT`` before the frame's ``pix_sof`` was taken,
-so the first frame after reset is frame 0.
+Each frame that is not dropped sends one packet on the statistics port: a header, the records of each
+band enabled in the readout bank (band 0 first, windows in raster order r = 0 to ny-1, c = 0 to nx-1),
+and a trailer with ``stat_last``. A measured packet has 2 + (enabled bands) x nx x ny beats, at most
+1,026. The frame number is ``FRAME_COUNT`` before the frame's ``pix_sof`` was taken, so the first
+frame after reset is frame 0. The header gives the readout bank's ``band_enable``, nx and ny. With
+``stat_ready`` high, the header is transferred at the fifth edge after the edge that ends the
+frame-end pulse, and each later beat of a packet that is not truncated at the next edge.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -449,34 +456,40 @@ header and trailer only, with the not-measured flag. ``STATUS.frame_done`` is se
 transferred.
 
 With ``stat_idle`` set in the readout bank, ``stat_valid`` stays low for the whole packet and the
-readout advances one beat a cycle as if ``stat_ready`` were high. The tracker still sees each beat and
-``frame_done`` is set as the trailer passes. The lens loop then does not depend on the DMA.
+readout advances one beat a cycle as if ``stat_ready`` were high, at the same edges. The tracker still
+sees each beat and ``frame_done`` is set as the trailer passes. The lens loop then does not depend on
+the DMA. Where a figure counts from a beat's transfer, such a packet counts from the edge at which the
+beat passes.
 
 Overrun and dropped frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-If ``pix_sof`` is taken while the readout is still sending frame N before its trailer, the readout
-fetches no more records. The beat on the port in that cycle, if any, stays until it is taken. The
-trailer follows with the truncated flag and ``stat_last``, ``STATUS.overrun`` is set and the tracker
-skips frame N. If the trailer is already offered when ``pix_sof`` is taken, the packet is complete and
+If ``pix_sof`` is taken while the readout sends frame N, and the trailer is not yet offered in the
+cycle after the edge that takes ``pix_sof``, the readout fetches no more records. The beat on the port
+in that cycle, if any, stays until it is taken. The trailer follows with the truncated flag and
+``stat_last``, and with ``stat_ready`` high it is transferred at the sixth edge after the edge that
+takes ``pix_sof``, or earlier where the readout had already fetched it. ``STATUS.overrun`` is set and
+the tracker skips frame N. If the trailer is already offered in that cycle, the packet is complete and
 no overrun is flagged. Records already fetched but not yet offered are dropped. Counted from the edge
 that takes ``pix_sof``, the readout's last SRAM read is at edge 2 and the record unit's first read of
 the new frame at edge 22 or later, because a span is at least 4 beats long.
 
 If a frame-end event comes while the packet of an earlier frame is still unfinished (the readout or
-the tracker is busy), the frame is dropped whole. It gets no packet and no tracker run, the readout
-bank and the tracker state are unchanged and ``STATUS.dropped`` is set. Its settings copy and its
-phase-detect latch still take place. The earlier packet goes out intact.
+the tracker is busy), the frame is dropped whole. That is the case if its pulse is raised no later
+than one edge after the earlier packet's trailer is transferred, or 13 edges after it if that packet
+runs the tracker. The dropped frame gets no packet and no tracker run, the readout bank and the
+tracker state are unchanged and ``STATUS.dropped`` is set. Its settings copy and its phase-detect
+latch still take place. The earlier packet goes out intact.
 
 
 Tracker
 -------
 
-The tracker acts once per packet, in the cycle after the trailer passes. It runs if
-``tracker_enable`` is set in the readout bank and the frame is clean (trailer bits 16 to 19 all 0).
-If ``tracker_enable`` is clear, the whole state returns to its reset value instead, so ``SMOOTH`` and
-``LENS_STATE`` read 0, while ``FOCUS`` keeps the last run's value. A dropped frame has no trailer and
-leaves the state unchanged, as does any other frame that does not run.
+The tracker acts once per packet, in the cycle after the trailer passes. It runs if ``tracker_enable``
+is set in the readout bank and the frame is clean (trailer bits 16 to 19 all 0). If ``tracker_enable``
+is clear, the whole state returns to its reset value instead, so ``SMOOTH`` and ``LENS_STATE`` read 0,
+while ``FOCUS`` keeps the last run's value. A dropped frame has no trailer and leaves the state
+unchanged, as does any other frame that does not run while ``tracker_enable`` is set.
 
 The state is ``valid`` (1 bit), S (64 bits unsigned), P (16 bits unsigned) and ``dir`` (1 bit, 1 =
 downward), all 0 after reset. The settings are the band weights w[b] (8 bits unsigned), the row and
@@ -513,10 +526,9 @@ Phase-detect fusion
 ``pd_ready`` is high whenever the core is out of reset. Each transfer on the phase-detect port writes
 the sample register (disparity and confidence) and sets the fresh flag. At every frame-end event,
 dropped or not, the sample register and the fresh flag are latched for the tracker and the fresh flag
-is cleared. The tracker takes disp, conf and pd_fresh from that latch as it stands when the trailer
-passes. ``PD_SAMPLE`` reads the latched
-sample, or 0 if it was not fresh. The latched flag holds until the next frame-end event and is 0
-after a core reset.
+is cleared. The tracker takes disp, conf and pd_fresh from that latch as it stands after the edge that
+transfers the trailer. ``PD_SAMPLE`` reads the latched sample, or 0 if it was not fresh. The latched
+flag holds until the next frame-end event and is 0 after a core reset.
 
 
 Clocks and modes
@@ -541,9 +553,10 @@ Clocks and modes
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. Mode ``func`` holds ``scan_en``
 and ``test_mode`` at 0, and mode ``shift`` holds both at 1. All registers are clocked on the rising
-edge. The only crossings are the reset synchronizers and the register bridge. The bridge's request
-and acknowledge levels pass an ``afs_sync`` of two flops, and its address and data are held stable
-while they cross.
+edge. The only crossings are the reset synchronizers and the register bridge. The bridge's request and
+acknowledge levels pass an ``afs_sync`` of two flops, and its address and data are held stable while
+they cross. For the order of a register-port reset given in section What each reset does, ``clk`` must
+run more than 1.5 times as fast as ``reg_clk`` (4.4 times at the rated clocks).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -791,11 +804,17 @@ therefore carried out exactly once, either before the reset or on the state afte
 
 A register-port reset alone clears both sides of the bridge, except its read response, which has no
 reset and is loaded only by an access. The core state, the registers and the frames in progress are
-not touched. An access that the core side has already performed stays done, and the core side does
-not see a request that the master did not make. Because ``clk`` is the faster clock, the core side
-takes the reset first, while the ``reg_clk`` side still runs normally at the two ``reg_clk`` edges
-before the reset takes effect there. An acknowledge that rises at one of those edges carries the
-data read, because the response is not cleared.
+not touched. An access that the core side has already performed stays done, and the core side does not
+see a request that the master did not make. The ``reg_clk`` side clears the held request fields at its
+third edge after the pin falls, at least two ``reg_clk`` periods later. The last ``clk`` edge at which
+the core side can take them is its second after the pin falls, or its third where the pin change meets
+its first edge, so at most about two ``clk`` periods after the fall. With ``clk`` the faster clock,
+the core side therefore takes the reset first, while the ``reg_clk`` side still runs normally at the
+two ``reg_clk`` edges before the reset takes effect there. An acknowledge that rises at one of those
+edges carries the data read, because the response is not cleared. With the ratio of more than 1.5 that
+section Clocks and modes requires, two ``reg_clk`` periods exceed two ``clk`` periods by more than one
+``clk`` period, which leaves room for the difference between the two clock trees' insertion delays and
+for the synchronizers' settling.
 
 Both resets together do both of these. The bridge comes out of reset with no request pending and the
 core runs its loader once.
